@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the
+requirements and the plan. They worked concrete cases through it and reported faults that they could
+show. A second reading of the plan and requirements later added the last three rows. Every row is
+fixed in the plan or in the specification, and each names the test or run that covers it. Bench runs
+are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A line of four 16-byte beats arrives on consecutive cycles, while one 64-bit single-port
+       buffer needs two cycles a beat. The fourth beat lands eight cycles after it was accepted,
+       against the bound of five.
+     - serious
+     - Each stream buffer is striped over an SRAM pair (even and odd words), two buffers share a
+       pair in separate halves, and every access moves 128 bits. A beat is written whole at the
+       fourth edge.
+     - ``test=bursts`` (one buffer, one lane, all lanes), the fabric-latency script over every beat
+       of that run, and the per-hop assertions in the spine and lane RTL
+   * - Depth 4 synthesizes above 26,000 cells, so the sizing rule picks depth 2 or 3, and a
+       four-cycle refill loop then gives 8 multiply-accumulates a cycle against 16.
+     - serious
+     - ``QUEUE_DEPTH`` is chosen from 4 to 8 only. If depth 4 is already above the planned size, it
+       stays at 4 and the planned size is corrected.
+     - The first-synthesis record of cell counts at depths 4 to 8, and ``test=workload`` at the
+       chosen depth
+   * - Commits and drains share the write buffer. With drains served first, commits fall to half a
+       word a cycle and execute stalls. Four lanes produce 32 bytes a cycle against the port's 16.
+     - serious
+     - Commits take priority over drains at the SRAM pair. Full rate is specified for resident
+       output of at most 256 words a lane, and half a micro-op a lane a cycle for output to memory.
+     - ``test=workload`` (``FIGURE macs_per_cycle`` at least 16.00) and ``test=long_output`` (data
+       and rate)
+   * - Throughput was defined on result commits and fabric latency on SRAM writes, which the
+       testbench cannot see.
+     - serious
+     - Throughput is measured at the ports from two kernel lengths, between the accepted ``START``
+       and ``cmd_irq``. Fabric latency is measured by the project's own script and held by RTL
+       assertions.
+     - ``test=workload`` and the fabric-latency script
+   * - A core reset during a write burst clears the beat count while the network still waits for W
+       beats, so the next burst completes the old one, and a reused read ID first gets stale beats.
+     - serious
+     - ``rst_n`` is also the AXI4 interface reset, which the network interface shares.
+     - ``test=reset_core``: a core reset with reads and writes outstanding, and a command in the
+       first cycle after it
+   * - The ring has no ready, yet the crossing used a four-phase handshake. Frames at full rate
+       arrive every ring cycle, and frames for a node in core reset were taken and lost.
+     - serious
+     - Four-entry dual-clock FIFOs with Gray pointers in each direction. A request carries a state
+       field, and a node in reset or with a full FIFO refuses it, so the master sends it again.
+     - ``test=ring`` (back-to-back frames, refusals) and ``test=reset_ring`` (each reset alone, both
+       together, and a reset in each cycle of a transfer between the clocks)
+   * - A core reset while a tile streams holds the pixel stage valids low for 64 cycles, and about
+       66 beats never reach the neural engine.
+     - serious
+     - The three pixel stages have no reset. ``pix_out_valid`` is known three cycles after
+       ``pix_in_valid`` is.
+     - ``test=reset_core`` checks the tile beat for beat, and the four-state reset simulation drives
+       ``pix_in_valid``
+   * - The top's share of the IR-drop limit could not be met with one source point per bump at a
+       50 um pitch (about 2.7% at 1.6 W/mm2).
+     - serious
+     - Each bump is modelled as a 16 um pad with a source point on every M9 strap under it. The 3%
+       is shared as 0.5% in the lane and 2.5% at the top.
+     - The ir check at both levels, and the script that adds the two levels' drops
+   * - A 10 um channel between a striped pair leaves rows under 14 um, which get no taps, where the
+       hold buffers and spare cells must go.
+     - minor
+     - Pair channels of at least 18 um.
+     - The tap rule of the placement check, and ``signoff run --early`` in CI
+   * - The lane outline was sized on synthesized area, and 53% becomes 55 to 60% once the layout
+       grows by 8 to 24%.
+     - minor
+     - Utilization is measured on the routed lane (cells with taps, no fill or decap, plus macros,
+       over the core), and the outline allows for 15% growth.
+     - The utilization script on the routed lane
+   * - The sequencer SRAM level with the channel blocks M1 to M4 where the 258-bit pixel bus and the
+       65-bit broadcast cross the spine, which leaves about 253 M6 tracks for about 323 wires.
+     - minor
+     - The SRAM sits clear of the channel band.
+     - The top's global-route congestion map
+   * - A refill brings two words and needs two free queue entries. From a full four-entry queue
+       popped every cycle, the refill is usable only in cycle 5, so four micro-ops take five
+       cycles (12.8 multiply-accumulates a cycle), or six when both input streams share a pair.
+     - serious
+     - A 128-bit prefetch register ahead of each input queue, which a buffer read fills before the
+       queue has room. The refill loop is counted in the plan with two-word refills and pair
+       arbitration.
+     - ``test=workload`` at depth 4, with the three streams on each pair assignment
+   * - ``rst_n`` falls just after a ring edge. The ring half learns of it up to two ring cycles
+       later, takes a request meanwhile, and then its own reset clears the FIFO. The master saw the
+       request taken and does not resend it, so a descriptor write is lost.
+     - serious
+     - Acceptance is the response frame, which the core half sends only after it executed the
+       request. The master resends a taken request whose response has not come within 128 ring
+       cycles.
+     - ``test=reset_ring`` (a core reset swept across the cycles of a ring transfer, with the
+       descriptor read back)
+   * - Two writes to one field are sent back to back. The first is refused at the last cycle of a
+       core reset, the second is taken, and the resent first then overwrites the newer value.
+     - serious
+     - The ring master keeps one request outstanding to a core, and sends the next only after the
+       previous one's response.
+     - ``test=ring`` and ``test=reset_ring`` (writes at reset release, read back)

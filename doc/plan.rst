@@ -1,0 +1,288 @@
+Dihing-DSC plan
+===============
+
+Dihing-DSC is one decoupled stream DSP core of an automotive vision SoC, built in ASAP7 for 900 MHz
+at the slow corner. Four copies of one hardened stream-lane partition (``dsc_lane``) sit as two
+mirrored pairs on either side of a north-south spine. Each lane streams operands out of four SRAM
+stream buffers through register queues into a four-way 16-bit multiply-accumulate datapath, and
+commits results back in order. The spine is the top level's own logic. It holds the kernel
+sequencer, the AXI4 manager port, the command port and the register-ring node. The top also carries
+a 256-bit pixel-tile bus across the die from west to east in three register stages.
+
+This document is the specification. What is seen at the ports and registers is in
+:doc:`interface`, the review that shaped the plan in :doc:`design_review`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - Partition (hardened)
+     - ``dsc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 26,000 each
+     - 4 x ``fakeram_256x64``
+   * - Top
+     - ``dsc_core``
+     - 1
+     - 14,000 (spine and pixel pipeline)
+     - 1 x ``fakeram7_128x64``
+
+``QUEUE_DEPTH`` (entries per register queue) is the sizing parameter. Throughput holds only from 4
+entries up, so it is chosen from 4 to 8, as the depth whose lane cell count lies nearest 26,000. If
+depth 4 is already above 26,000, it stays at 4 and the planned size is corrected. The lane is
+instantiated with no parameter override. The counts of the first synthesis and the decision are in
+the run record of that synthesis in runs/.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - lanes, spine, pixel pipeline, core half of the ring node
+   * - ``clk_ring``
+     - 10 ns (100 MHz)
+     - ring half of the ring node, asynchronous to ``clk``
+
+In the ``shift`` mode both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are 1. Every
+chain stays within one clock domain, so no lockup latch is needed.
+
+Both resets are asynchronous inputs. Each passes a two-stage synchronizer in its own domain and then
+resets synchronously, because ASAP7's scan flop (SDFH) has no asynchronous reset. The synchronizer
+stages are left out of the scan chains. The lanes take the synchronized core reset through two
+register stages, one copy a lane, placed along the way to the lane.
+
+The two halves of the ring crossing are reset together. Each half takes its own reset and the other
+domain's reset through a two-stage synchronizer.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be seen by the ring half, through two ``clk_ring`` stages and up to one more ring cycle
+of phase, before the ring half can clear its FIFO pointers on the next ring edge. That is at most four
+ring cycles, 40 ns or 36 ``clk`` cycles, plus the two synchronizer stages and two lane pipeline
+stages in the core domain. We set the minimum to 64 ``clk`` cycles (71 ns), which leaves more than 20
+cycles of margin and still ends inside seven ring cycles.
+
+``rst_ring_n`` must be seen by the core half through two ``clk`` stages, which takes under 4 ns, and
+must itself pass two ring stages and hold the ring half for one more ring edge. That is four ring
+cycles. We set the minimum to 8 ``clk_ring`` cycles (80 ns).
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Micro-op buffer and decode
+     - eight-entry buffer fed by the broadcast, credits back to the sequencer
+   * - Stream address generators (4)
+     - 2-D strided (base, two strides, two counts) or indirect (base plus scaled index from an index
+       queue)
+   * - Stream buffers (4)
+     - circular or resident, in two striped SRAM pairs
+   * - Register queues (6)
+     - four input and two output, 64 bits by ``QUEUE_DEPTH``, in flops, with a 128-bit prefetch
+       register ahead of each input queue
+   * - Execute
+     - 64-bit SIMD, four 16-bit MAC lanes, three pipeline stages to the result register
+   * - Commit unit
+     - writes output queue words into the stream buffers in order under credits, eight pending
+       commits
+   * - Fabric interface
+     - line requests, fill staging, write-data gathering
+
+Each SRAM is single-ported and 64 bits wide, while an AXI4 beat is 128 bits. Each stream buffer is
+therefore striped over an SRAM pair, even words in one macro and odd words in the other, and two
+buffers share a pair in separate halves of its addresses (buffer *b* on pair *b* mod 2, half *b* / 2).
+Every buffer access moves up to 128 bits, so a fill beat is written in one access, and a stream that
+moves one word a cycle needs its pair only every other cycle. At each pair fills go first, then
+commits, then queue refills, and drains last.
+
+The queue-head bypass runs from the execute result register through the queue-head select into the
+operand registers in one cycle, by architecture. We keep that path to a register, a select mux and
+the operand register. The select and every enable on it come from registers decoded a cycle earlier,
+never from queue counters or stall logic in the same cycle.
+
+Spine
+-----
+
+- Kernel sequencer. The 128x64 SRAM holds up to 128 micro-ops, loaded over the command port. It
+  issues one micro-op a cycle to all four lanes in the same cycle, when all four hold a credit.
+- AXI4 manager. 128-bit data, 40-bit address, 4-bit ID made of the lane and stream numbers, so
+  responses of one stream return in order. Round-robin arbitration over the lanes' requests on each
+  of AR and AW, and a response router that sends each R beat to its lane.
+- Command port, with a skid buffer behind ``cmd_ready``, and ``cmd_irq``.
+- Register-ring node, with a four-entry dual-clock FIFO with Gray pointers in each direction.
+- One copy of each broadcast and response register for each lane, next to that lane's pins.
+
+Every top-level input is captured in a flop and every top-level output is driven from a flop. The
+AXI4 and command budgets leave too little of the period for any path from port to port.
+
+Fabric latency
+--------------
+
+Read data at the north port must reach the farthest lane's stream buffer in at most 5 cycles. We
+count from the rising edge at which an R beat is accepted at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - R input register
+     - spine, north end
+   * - 2
+     - per-lane response register
+     - spine, beside the lane's ``fab_*`` pins
+   * - 3
+     - lane fill register
+     - lane, beside its pins
+   * - 4
+     - SRAM pair write of the whole beat
+     - stream buffer
+
+That leaves one cycle of the bound in reserve. Fills take priority at the SRAM pair, so back-to-back
+beats to one buffer each land at edge 4. No port shows the SRAM write, so the project's own latency
+script measures the largest value over every beat of the burst run, and assertions in the spine and
+lane RTL hold each hop.
+
+Throughput
+----------
+
+One micro-op a lane a cycle is four 16-bit multiply-accumulates in each of four lanes, 16 a cycle in
+the core. The testbench times one kernel at two lengths N1 and N2 (iterations of a one-micro-op body),
+from the accepted ``START`` to ``cmd_irq``, and computes X = 16 (N2 - N1) / (T2 - T1). The difference
+leaves out pipeline fill and drain, and every stall counts. X must be at least 16.00.
+
+The kernel reads two resident streams and writes one resident stream, all of unit stride. Three
+streams on two pairs put two streams on one pair. Each of them needs an access every other cycle, so
+that pair is busy every cycle, and the refill path must take its read slot whenever it comes. A refill
+brings two words and needs room for both. The prefetch register ahead of each input queue takes the
+pair's read before the queue has room, which keeps the loop from the queue's pop to the next usable
+refill within the queue's depth of 4.
+
+The output stays resident, at most 256 words a lane, because four lanes commit 32 bytes a cycle
+against the AXI4 port's 16. Longer outputs go to memory and are limited by the AXI4 write port to half
+a micro-op a lane a cycle.
+
+Port budgets
+------------
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+     - Left inside
+   * - AXI4
+     - ``clk``
+     - 445 ps
+     - 666 ps, less setup, uncertainty and derate
+   * - Command
+     - ``clk``
+     - 555 ps
+     - 556 ps
+   * - Pixel tile
+     - ``clk``
+     - 390 ps
+     - 721 ps
+   * - Ring
+     - ``clk_ring``
+     - 5 ns
+     - 5 ns
+   * - Test (``shift``)
+     - both at 100 MHz
+     - 5 ns
+     - 5 ns
+
+Delays count from the mean clock arrival at the port registers. The driving cell is
+``BUFx4_ASAP7_75t_L`` and the load 5 fF.
+
+The lane's ports are registered on both sides of its edge. Its first budget gives the outside 55% of
+the period (611 ps of input and output delay) and the inside 45% (500 ps), which covers a
+clock-to-output and the wire from a register beside the pin.
+
+Floorplan
+---------
+
+The outline is about twice as wide as it is tall, with the lanes in two rows, a 12 um channel between
+the north and south lanes and the spine between the west and east pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_lane0``
+     - north-west
+     - R0
+   * - ``u_lane1``
+     - south-west
+     - MX
+   * - ``u_lane2``
+     - north-east
+     - MY
+   * - ``u_lane3``
+     - south-east
+     - R180
+
+The pixel-tile bus never enters a lane. Because ``u_lane2`` and ``u_lane3`` are mirrored, a lane
+feedthrough would run against the bus in one pair. The bus runs at the top level through the 12 um
+channel and over the lanes on M6. Its three stages sit at the channel's west mouth, in the spine and at
+the channel's east mouth.
+
+Power
+-----
+
+Each lane's grid uses M1 and M2 rails with M5 straps, and its supply pins are on M5, with straps across
+the SRAMs' M4 supply pins. The top uses M6 and M7 straps down to the lane pins and the spine rails, and
+an M8 and M9 mesh for distribution. Sign-off feeds the top from an assumed bump array of 50 um pitch
+for each rail, the rails offset by 25 um, each bump a 16 um pad with a source point on every M9 strap
+under it. The 17 SRAMs draw 85 mW (5 mW each). The static IR limit of 3% is shared as 0.5% inside a
+lane and 2.5% at the top, because the drops of the two levels add.
+
+Test
+----
+
+Full scan with ASAP7's SDFH flops. There are four chains a lane, three core chains and one ring chain
+in the spine, and twenty chain pairs at the top. ``scan_en`` gets a buffer tree. Clock gates take
+``scan_en`` as their test enable.
+
+Late change
+-----------
+
+After sign-off a stream-buffer read must wait while any of the eight pending commits targets the same
+buffer word. We prepare for it now.
+
+- The commit unit keeps each pending commit's valid bit, buffer number and word address in named
+  registers.
+- Every stream-buffer read passes one grant point where a stall can be added.
+- The commit unit and the read grant are placed next to the SRAM pins, with a reserved low-density
+  area and a group of spare cells there.
+- The read-grant path keeps at least 100 ps of setup slack at sign-off.
+
+Verification
+------------
+
+The top-level testbench checks the design against a reference model of this specification, in at
+most twelve runs that take under 40 seconds together. The lane is tested where it stands
+(``dut.u_lane0``). The memory protocol of the stream buffers is model-checked (see Protocol models).
