@@ -39,8 +39,11 @@ receive the synchronized reset through two pipeline registers. ``rst_ring_n`` li
 two-stage synchronizer in the ring domain.
 
 The two halves of the ring crossing are always reset together. The core half is held in reset by
-the core reset or by the ring reset synchronized into ``clk``. The ring half is held in reset by the
-ring reset or by the core reset synchronized into ``clk_ring``.
+the core reset or by the ring reset synchronized into ``clk``. The crossing state of the ring half
+(its FIFO pointers and the request that it holds) is held in reset by the ring reset or by the core
+reset synchronized into ``clk_ring``. The ring half's pass path (frame decode, pass buffer, response
+insertion and the ring outputs) is reset by the ring reset alone, so frames for other cores keep
+passing while the core is in reset.
 
 .. list-table:: Reset effects
    :header-rows: 1
@@ -65,9 +68,10 @@ ring reset or by the core reset synchronized into ``clk_ring``.
      - Memory contents and the pixel pipeline
      - Both minimums
 
-The minimum lengths are derived in the plan. While ``rst_n`` is low and for up to four ``clk``
-cycles after it rises, ``cmd_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
-``axi_rready``, ``axi_bready`` and ``cmd_irq`` are low. A command presented in the first cycle after
+The minimum lengths are derived in the plan. Because the reset passes a synchronizer,
+``cmd_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``, ``axi_bready`` and
+``cmd_irq`` fall at most three ``clk`` cycles after ``rst_n`` falls, and stay low until three to four
+cycles after it rises. A command presented in the first cycle after
 ``rst_n`` rises is accepted once ``cmd_ready`` rises and is executed normally. While the ring half is
 in reset, ``ring_out_valid`` is low and frames arriving at ``ring_in`` are lost. Once the ring half is
 out of reset but the core half is still in reset, requests for this core are refused (see the ring
@@ -99,8 +103,8 @@ Command port
      - Command or data word
    * - ``cmd_irq``
      - out
-     - Kernel complete. Rises one cycle after the last lane finishes, and falls in the cycle after
-       the next command word is accepted. Low after reset.
+     - Kernel complete. Rises two cycles after the last lane's ``uop_done`` pulse, and falls in the
+       cycle after the next command word is accepted. Low after reset.
 
 Words are taken in order. ``cmd_data[63:60]`` is the opcode of a command word.
 
@@ -126,9 +130,12 @@ Words are taken in order. ``cmd_data[63:60]`` is the opcode of a command word.
      - none
      - Accepted and ignored.
 
-A ``LOAD`` or ``START`` that arrives while a kernel runs waits until the kernel completes, with
-``cmd_ready`` low. The store is therefore never written while a kernel runs. A ``LOAD`` whose data
-words stop arriving keeps the port waiting for them, and nothing else runs meanwhile.
+No command word is accepted while a kernel runs. ``cmd_ready`` is low from the acceptance of a
+``START`` until the kernel completes, so a ``LOAD`` or ``START`` that arrives meanwhile waits, and the
+store is never written while a kernel runs. ``cmd_ready`` also drops for one cycle after each command
+word, so command words are taken at most every other cycle. The data words of a ``LOAD`` are taken one
+a cycle. A ``LOAD`` whose data words stop arriving keeps the port waiting for them, and nothing else
+runs meanwhile.
 
 Micro-ops
 ---------
@@ -340,7 +347,8 @@ W beats follow the order of their bursts on AW, and never lead their AW.
 
 Responses with one ID must return in order, as AXI4 requires, and responses with different IDs may
 come in any order, with R beats of different IDs interleaved. The core takes every R and B beat in the
-cycle it is offered. ``axi_rresp`` and ``axi_bresp`` other than OKAY set the error bits.
+cycle it is offered. ``axi_rresp`` and ``axi_bresp`` other than OKAY (EXOKAY included) set the error bits. The core
+counts R beats itself and does not read ``axi_rlast``.
 
 Register ring
 -------------
@@ -436,7 +444,8 @@ Registers
    * - 0x02
      - ``KERNEL_CYCLES``
      - RO
-     - ``clk`` cycles from the ``START`` command's acceptance to completion of the last kernel
+     - ``clk`` edges from the ``START`` command's acceptance to the edge at which ``cmd_irq`` rises,
+       for the last kernel
 
 .. list-table:: Lane registers (targets 0 to 3); descriptors at 8 x stream + offset
    :header-rows: 1
