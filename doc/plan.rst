@@ -67,18 +67,8 @@ register stages, one copy a lane, placed along the way to the lane.
 The two halves of the ring crossing are reset together. Each half takes its own reset and the other
 domain's reset through a two-stage synchronizer.
 
-Minimum reset lengths
-~~~~~~~~~~~~~~~~~~~~~
-
-``rst_n`` must be seen by the ring half, through two ``clk_ring`` stages and up to one more ring cycle
-of phase, before the ring half can clear its FIFO pointers on the next ring edge. That is at most four
-ring cycles, 40 ns or 36 ``clk`` cycles, plus the two synchronizer stages and two lane pipeline
-stages in the core domain. We set the minimum to 64 ``clk`` cycles (71 ns), which leaves more than 20
-cycles of margin and still ends inside seven ring cycles.
-
-``rst_ring_n`` must be seen by the core half through two ``clk`` stages, which takes under 4 ns, and
-must itself pass two ring stages and hold the ring half for one more ring edge. That is four ring
-cycles. We set the minimum to 8 ``clk_ring`` cycles (80 ns).
+The minimum reset lengths are 64 ``clk`` cycles for ``rst_n`` and 8 ``clk_ring`` cycles for
+``rst_ring_n``. They are derived from the synchronizers and the ring crossing in :doc:`spine`.
 
 Lane
 ----
@@ -131,7 +121,8 @@ Spine
 - One copy of each broadcast and response register for each lane, next to that lane's pins.
 
 Every top-level input is captured in a flop and every top-level output is driven from a flop. The
-AXI4 and command budgets leave too little of the period for any path from port to port.
+AXI4 and command budgets leave too little of the period for any path from port to port. The units,
+their pipelines and the micro-op credit loop, counted register by register, are in :doc:`spine`.
 
 Fabric latency
 --------------
