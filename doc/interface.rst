@@ -277,11 +277,14 @@ reads it.
 Kernels
 -------
 
-``BEGIN`` starts every enabled stream. ``END`` retires in a lane once every earlier micro-op has
-retired, every write stream has written its whole length (for a memory stream, every line has been
-sent and its write response received) and every memory read stream has no line outstanding. A read
-stream stops fetching at ``END``. The lane then empties all six queues, discarding what is left, and
-reports done. The kernel completes when all four lanes have reported done.
+``BEGIN`` starts every enabled stream, with its buffer pointers at the start. ``END`` retires in a
+lane once every earlier micro-op has retired, every word of every write stream has been written into
+its buffer, with no commit pending (for a memory stream, every line has also been sent and its write
+response received), and every memory read stream has every requested beat written into its buffer.
+A read stream stops fetching once every micro-op before ``END`` has retired. The lane then empties all
+six queues, discarding what is left, and reports done. Unread prefetched data in a read stream's
+buffer is discarded too. The kernel completes when all four lanes have reported done. A resident
+stream of the next kernel therefore reads every word that the previous kernel wrote.
 
 Memory write responses with an error and read data with an error are used like others, and set the
 lane's sticky error bit and the spine's.

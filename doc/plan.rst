@@ -271,9 +271,17 @@ buffer word. We prepare for it now.
   area and a group of spare cells there.
 - The read-grant path keeps at least 100 ps of setup slack at sign-off.
 
+The protocol models (:doc:`protocol`) settle three points of the change. A read moves a 128-bit row,
+so the stall must compare the buffer and the row (the word address without its lowest bit), not the
+single word. Commits must keep their priority over reads at the pair, or the stalled read holds the
+pair against the commit that it waits for. A commit must enter the pending table only once its buffer
+slot is free, or a drain read that waits for the commit deadlocks with it.
+
 Verification
 ------------
 
 The top-level testbench checks the design against a reference model of this specification, in at
 most twelve runs that take under 40 seconds together. The lane is tested where it stands
-(``dut.u_lane0``). The memory protocol of the stream buffers is model-checked (see Protocol models).
+(``dut.u_lane0``). The memory protocol of the stream buffers and the commit unit's pending table are
+model-checked in Murphi (:doc:`protocol`, ``make model``), and each counterexample is a directed test
+case.
