@@ -1,0 +1,10 @@
+# RELEASE THE ECO RESERVE
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# SCAN CHAINS
+source $::env(LANE_FLOW_DIR)/scripts/lane_scan_stitch.tcl
