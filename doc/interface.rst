@@ -251,6 +251,11 @@ Word order of resident streams. For row *i* from 0 to ``COUNT1`` - 1 and element
 ``COUNT0`` - 1, word *k* = *i* x ``COUNT0`` + *j* of the stream is buffer word
 (``BASE`` + *i* x ``STRIDE1`` + *j* x ``STRIDE0``) mod 256. Strides are signed 16-bit word counts.
 
+A micro-op reads only the sources that its op uses: ``PASS`` reads src_a, ``MAC`` all three, the
+others src_a and src_b, and ``NOP`` none. Its pop bits apply only to the sources that it reads. A
+micro-op's own pop does not make room in its destination queue, so a micro-op that pops and writes
+one full queue waits for ever.
+
 Word order of strided memory streams. For row *i* from 0 to ``COUNT1`` - 1 and line *j* from 0 to
 ``COUNT0`` - 1, the line at byte address ``BASE`` + *i* x ``STRIDE1`` + 64 *j* carries stream words
 8(*i* x ``COUNT0`` + *j*) to 8(*i* x ``COUNT0`` + *j*) + 7. ``BASE`` and ``STRIDE1`` are taken with
@@ -481,7 +486,8 @@ Registers
    * - 8s + 5
      - ``STRIDE1``
      - RW
-     - ``[31:0]``, resident: ``[15:0]`` row stride in words; memory: row stride in bytes
+     - ``[31:0]``, resident: ``[15:0]`` signed row stride in words; memory: unsigned row stride in
+       bytes
    * - 8s + 6
      - ``COUNT1``
      - RW
@@ -489,7 +495,8 @@ Registers
    * - 8s + 7
      - ``MOVED``
      - RO
-     - ``[15:0]`` words the stream has moved since ``BEGIN``
+     - ``[15:0]`` words the stream has moved since ``BEGIN``: for a read stream, words written into
+       its queue, and for a write stream, words taken from its output queue
    * - 0x20
      - ``LANE_STATUS``
      - RO
@@ -497,7 +504,8 @@ Registers
    * - 0x21
      - ``RETIRED``
      - RO
-     - micro-ops retired since ``BEGIN``, ``BEGIN`` and ``END`` not counted
+     - micro-ops retired since ``BEGIN``, ``BEGIN`` and ``END`` not counted. A micro-op retires
+       when its result reaches the result register, four cycles after issue, and ``NOP`` counts.
 
 Register bits not listed read as 0 and ignore writes. All registers are 0 after a core reset, except
 ``ID``.

@@ -103,6 +103,10 @@ Every buffer access moves up to 128 bits, so a fill beat is written in one acces
 moves one word a cycle needs its pair only every other cycle. At each pair fills go first, then
 commits, then queue refills, and drains last.
 
+The units, their pipelines register by register, the refill loop and the fabric hops inside the lane
+are in :doc:`lane`. The lane registers its ``rst_n`` pin like every other input, so its logic enters
+and leaves reset one cycle after the pin.
+
 The queue-head bypass runs from the execute result register through the queue-head select into the
 operand registers in one cycle, by architecture. We keep that path to a register, a select mux and
 the operand register. The select and every enable on it come from registers decoded a cycle earlier,
