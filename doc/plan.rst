@@ -31,7 +31,7 @@ Levels
    * - Top
      - ``dsc_core``
      - 1
-     - 14,000 (spine and pixel pipeline)
+     - 18,000 (spine and pixel pipeline; planned 14,000, corrected at the first synthesis)
      - 1 x ``fakeram7_128x64``
 
 ``QUEUE_DEPTH`` (entries per register queue) is the sizing parameter. Throughput holds only from 4

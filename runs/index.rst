@@ -1,0 +1,46 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS for setup and FF for hold, in ps, with OCV and
+uncertainty. Area is standard cells with taps plus macros. Overflow is the global router's track
+overflow, or the placer's density overflow where no routing ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lane-synthesis-1`
+     - b9211b5
+     - synthesis, depths 4 to 8
+     - +2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,875
+   * - :doc:`lane-placement-1`
+     - b9211b5
+     - detailed placement
+     - +12.8
+     - 0
+     - -8.1 (no tree)
+     - 0.098 (placer)
+     - not run
+     - 7,697
+   * - :doc:`lane-placement-1`, routing trial
+     - b9211b5
+     - detailed route, no post-route repair
+     - +22.8 (global route)
+     - 0
+     - +10.2
+     - 9 (1,190 before repair)
+     - 0
+     - 7,903
