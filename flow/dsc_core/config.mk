@@ -1,0 +1,53 @@
+CORE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CORE_SCRIPTS = $(CORE_ROOT)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = dsc_core
+export DESIGN_NICKNAME = dsc_core
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(CORE_NETLIST)
+export VERILOG_FILES = $(CORE_NETLIST)
+export SDC_FILE = $(CORE_ROOT)/constraints/dsc_core_func.sdc
+
+# LIBRARIES
+# The lane is a hardened macro with one view a corner. The sequencer store has a typical view only,
+# which serves both corners.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(CORE_LANE_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(CORE_LANE_LIB_SLOW) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_LANE_LIB_SLOW) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_LANE_LIB_FAST) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# FLOORPLAN
+# Four lanes in two rows around the spine, with one channel of at most 12 um between the rows. The make
+# fragment derives the outline from the lane's.
+export DIE_AREA = $(CORE_DIE_AREA)
+export CORE_AREA = $(CORE_CORE_AREA)
+export POST_FLOORPLAN_TCL = $(CORE_SCRIPTS)/core_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CORE_SCRIPTS)/core_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID AND PINS
+# Pins go in after the grid, so that none starts against a strap of its own layer.
+export PDN_TCL = $(CORE_SCRIPTS)/core_pdn.tcl
+export POST_PDN_TCL = $(CORE_SCRIPTS)/core_pins.tcl
+export PIXEL_PIN_ORDER = $(CORE_ROOT)/flow/dsc_core/pixel_pins.txt
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(CORE_SCRIPTS)/core_place.tcl
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(CORE_SCRIPTS)/core_power_rc.tcl

@@ -1,0 +1,203 @@
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# The flow's own port buffering is off, because it comes after this hook and its buffers could not join the
+# pixel fences.
+buffer_ports
+
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+
+proc microns {value} { ord::dbu_to_microns $value }
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Module path of a cell from its flat name, such as g_lane[1].u_port for g_lane[1].u_port.uop_data[7].
+proc module_path {name} {
+  set depth 0
+  set cut -1
+  for {set index 0} {$index < [string length $name]} {incr index} {
+    switch -- [string index $name $index] {
+      "\[" { incr depth }
+      "\]" { incr depth -1 }
+      "." {
+        if {$depth == 0} {
+          set cut $index
+        }
+      }
+    }
+  }
+  return [string range $name 0 [expr {$cut - 1}]]
+}
+
+proc cells_under {path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$path." [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Registers on a net, also behind up to depth buffers or inverters that synthesis put at a lane pin.
+proc registers_on {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      lappend found $inst
+      continue
+    }
+    set signals [lmap term [$inst getITerms] { expr {[[$term getMTerm] getSigType] eq "SIGNAL" ? $term : [continue]} }]
+    if {$depth > 0 && [llength $signals] == 2} {
+      foreach term $signals {
+        set other [$term getNet]
+        if {$term ne $iterm && $other ne "NULL"} {
+          lappend found {*}[registers_on $other [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Extent {llx lly urx ury} of the placement rows that cross a box and lie within its height.
+proc rows_within {llx lly urx ury} {
+  set found {1e9 1e9 -1e9 -1e9}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+      row_llx row_lly row_urx row_ury
+    if {$row_urx > $llx && $row_llx < $urx && $row_lly >= $lly && $row_ury <= $ury} {
+      set found [list [expr {min([lindex $found 0], $row_llx)}] [expr {min([lindex $found 1], $row_lly)}] \
+                      [expr {max([lindex $found 2], $row_urx)}] [expr {max([lindex $found 3], $row_ury)}]]
+    }
+  }
+  return $found
+}
+
+proc fence {name llx lly urx ury insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
+    [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Fence %s: %d cells, %.1f um2 of cells in %.1f x %.1f um" $name [llength $insts] \
+    [cell_area $insts] [expr {$urx - $llx}] [expr {$ury - $lly}]]
+}
+
+# LANE PORT REGISTERS
+# The spine's copy of each broadcast and response register sits beside its own lane's pins. The cells on the
+# lane's pin nets name the module that holds those registers, and the whole module goes into a fence on the
+# spine side of the lane's pin band. Nets that reach several lanes (clock, test) are left out.
+set lane_master [[$block findInst u_lane0] getMaster]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $lane_master} {
+    lappend lanes $inst
+  }
+}
+set port_density 0.55
+set spine_center [expr {($core_llx + $core_urx) / 2.0}]
+foreach lane $lanes {
+  set paths {}
+  set pin_lo 1e9
+  set pin_hi -1e9
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set shared 0
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] && $inst ne $lane} {
+        set shared 1
+      }
+    }
+    if {$shared} continue
+    set box [$iterm getBBox]
+    set pin_lo [expr {min($pin_lo, [microns [$box yMin]])}]
+    set pin_hi [expr {max($pin_hi, [microns [$box yMax]])}]
+    foreach inst [registers_on $net 3] {
+      dict incr paths [module_path [$inst getName]]
+    }
+  }
+  set path [lindex [lsort -stride 2 -index 1 -integer -decreasing $paths] 0]
+  if {$path eq ""} {
+    utl::error FLW 921 "The cells on the pins of [$lane getName] belong to no module"
+  }
+  set members [cells_under $path]
+  set lane_box [$lane getBBox]
+  set pin_lo [expr {max($pin_lo - 1.0, [microns [$lane_box yMin]])}]
+  set pin_hi [expr {min($pin_hi + 1.0, [microns [$lane_box yMax]])}]
+  set depth [expr {[cell_area $members] / $port_density / ($pin_hi - $pin_lo)}]
+  set depth [expr {max($depth, 4.0)}]
+  if {[microns [$lane_box xMin]] < $spine_center} {
+    set spine_rows [rows_within [microns [$lane_box xMax]] $pin_lo $spine_center $pin_hi]
+    set edge [lindex $spine_rows 0]
+    fence [$lane getName]_port $edge $pin_lo [expr {$edge + $depth}] $pin_hi $members
+  } else {
+    set spine_rows [rows_within $spine_center $pin_lo [microns [$lane_box xMin]] $pin_hi]
+    set edge [lindex $spine_rows 2]
+    fence [$lane getName]_port [expr {$edge - $depth}] $pin_lo $edge $pin_hi $members
+  }
+}
+
+# PIXEL PIPELINE
+# The three stages of the pixel-tile bus sit in the channel rows at its west mouth, in the spine and at its
+# east mouth. All 258 bits cross the channel at each fence's edge, so the fences are filled to only 35% to
+# leave the wires tracks between the cells' pins. The mouth fences take the port buffers too, which would
+# otherwise pile up at the fence's inner edge and double the wiring across it.
+set channel_lo 1e9
+set channel_hi -1e9
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set center [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+  if {[microns [$box xMin]] < $spine_center} {
+    if {$center < [microns [[$block getDieArea] yMax]] / 2.0} {
+      set channel_lo [microns [$box yMax]]
+    } else {
+      set channel_hi [microns [$box yMin]]
+    }
+  }
+}
+lassign [rows_within $core_llx $channel_lo $core_urx $channel_hi] row_west row_lo row_east row_hi
+set pixel_density 0.35
+set port_buffers [dict create u_pix_west {} u_pix_spine {} u_pix_east {}]
+foreach bterm [$block getBTerms] {
+  switch -glob [$bterm getName] {
+    pix_in_*  { set stage u_pix_west }
+    pix_out_* { set stage u_pix_east }
+    default   { continue }
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict lappend port_buffers $stage [$iterm getInst]
+  }
+}
+foreach stage {u_pix_west u_pix_spine u_pix_east} {
+  set members [concat [cells_under $stage] [dict get $port_buffers $stage]]
+  if {![llength $members]} {
+    utl::error FLW 922 "No cells under $stage"
+  }
+  set length [expr {[cell_area $members] / $pixel_density / ($row_hi - $row_lo)}]
+  switch $stage {
+    u_pix_west  { set llx $row_west }
+    u_pix_spine { set llx [expr {$spine_center - $length / 2.0}] }
+    u_pix_east  { set llx [expr {$row_east - $length}] }
+  }
+  fence $stage $llx $row_lo [expr {$llx + $length}] $row_hi $members
+}
