@@ -5,3 +5,25 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/dsc_lane.mk
 include flow/dsc_core.mk
+
+# FUNCTION
+# Testbench and design checks of both levels; the lane is tested where it
+# stands in the top.
+function-lane:
+	signoff run signoff/dsc_lane.toml --only lock,design,bench --out build/ci/lane_function -j $(FLOW_THREADS)
+
+function-core:
+	signoff run signoff/dsc_core.toml --only lock,design,bench --out build/ci/core_function -j $(FLOW_THREADS)
+
+fabric-latency:
+	python3 scripts/fabric_latency.py --threads $(FLOW_THREADS)
+
+# PROTOCOL MODELS
+# Outside continuous integration: needs the Murphi compiler.
+model:
+	$(MAKE) -C model/protocol
+
+# CONTINUOUS INTEGRATION
+ci: function-lane function-core fabric-latency lane-ci core-early
+
+.PHONY: function-lane function-core fabric-latency model ci
