@@ -129,3 +129,189 @@ are cut into four horizontal bands of about equal count, and each band is walked
 Stitched by location alone, the tree trial needed 3,141 hold buffers (1,803 on SI pins); stitched by
 clock net, 1,400 (52 on SI pins), and 931 with the 24 um channels. The repair step builds the
 ``scan_en`` tree (at most 64 flops a net).
+
+Top
+---
+
+The top is four hardened lanes in two rows, mirrored about a north-south spine, with one plain channel
+between the rows. All sizes below follow from the lane outline, which the lane flow sets
+(``LANE_WIDTH`` and ``LANE_HEIGHT`` in the lane's make fragment). The top's make fragment computes the
+die from those two numbers, and the floorplan hook stops the run if the spine or the channel leaves its
+range (40 to 48 um, 10 to 12 um).
+
+Outline
+~~~~~~~
+
+Current lane outline: 179.712 x 88.56 um (3328 sites by 328 rows), from the lane abstract. The
+first estimate in the plan was 160 x 85 um, which gave a die of about 372 x 186 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Spine width
+     - 44.064 um
+     - 816 sites; see below
+   * - Channel height
+     - 11.88 um
+     - 44 rows, under the 12 um limit for plain channels
+   * - Side margin (west, east)
+     - 4.104 um
+     - 76 sites; room for the pixel pins and their jogs to the channel on M3 and M5
+   * - Margin (north, south)
+     - 2.16 um
+     - 8 rows; the north and south pins sit in it, and the grid straps stop at the core edge
+   * - Core
+     - 403.488 x 189.0 um
+     - 2 x 179.712 + 44.064 across, 2 x 88.56 + 11.88 up
+   * - Die
+     - 411.696 x 193.32 um
+     - core plus margins; 2.13 times as wide as tall
+
+The lanes sit flush in the core's corners: ``u_lane0`` north-west R0, ``u_lane1`` south-west MX,
+``u_lane2`` north-east MY, ``u_lane3`` south-east R180. Every lane then has its pins (east edge of the
+R0 drawing, M4) on the spine. The macro script moves a lane inwards by less than one M4 pitch (0.048 um)
+where its pins would miss the top's M4 tracks. With 88.56 um lanes the mirrored south lanes move up by
+0.024 um, so the channel is 11.832 um. Its mouths are at x = 4.104 and x = 407.592.
+
+Spine width
+~~~~~~~~~~~
+
+The spine holds the sequencer, the AXI4 manager, the command port, the ring node and the per-lane port
+registers.
+
+- Cells: 3,730 um2 after placement (20,550 cells, taps and endcaps aside, including the port
+  buffers and the repair buffers), of which 3,460 um2 is synthesized logic. Scan, the clock tree and hold repair will add
+  about 15%.
+- Area for placement: the spine column (44.064 x 189.0 = 8,330 um2, less the SRAM and its halo, about
+  470 um2) and the channel rows (2 x 179.712 x 11.88 = 4,270 um2). Cells fill 30% of the free core
+  (12,240 um2). The spine logic fills about 40% of the column, the pixel stages and their repeaters the
+  channel.
+- Width: each side keeps a 4 um fence for its two lanes' port registers, the SRAM (16.72 um) sits in the
+  middle with 1 um of grid halo, and the rest is free for the AXI4 and ring logic and for routing.
+- Routing: 1,828 lane port wires (457 a lane) and 547 north port wires converge in the spine. Each lane's
+  pins take every third M4 track over 72 um of its edge, and pins of facing lanes share tracks, so the
+  spine's M4 is full at the pin bands and the spine needs its M3, M5 and M7 columns for the turn.
+
+A narrower spine (about 36 um) would still hold the cells, but then fewer north pins fit on M5 above it
+and more go over the lanes on M7. We keep the plan's 44 um.
+
+Sequencer SRAM
+~~~~~~~~~~~~~~
+
+``fakeram7_128x64`` (16.72 x 21.6 um) is centred in the spine, R0 (pins face west on M4), with its lower
+edge 2 um above the north lanes' lower edge, so it sits beside the north lanes and clear of the channel
+band. Now at (197.488, 104.592) to (214.208, 126.192). The micro-op broadcast leaves it within 12 um of
+the channel, where every lane's micro-op pins (the group nearest the channel in each lane) are.
+
+Port registers and pixel stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement hook finds, for each lane, the module whose registers sit on that lane's pin nets (through
+the buffers that synthesis put at the pins) and puts the whole module (``u_spine.g_lane[n].u_lane_port``)
+in a fence on the spine side of that lane's pin band: 464 cells, 132 um2, in 4 x 73 um (55% density,
+at least 4 um deep).
+
+The pixel stages get fences in the channel rows: ``u_pix_west`` from the west mouth (22.7 um long),
+``u_pix_spine`` centred on the spine (21.8 um), ``u_pix_east`` to the east mouth (25.6 um). Each is sized
+for 35% density, because all 258 bits cross the channel at each fence's edge. The placement hook buffers
+the ports itself and puts the pixel port buffers into the mouth fences (the flow's own port buffering,
+which comes later, would leave them piled at the fence's inner edge).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers and spacing
+   * - North
+     - command, AXI4 write, ``clk`` and ``rst_n``, AXI4 read, ring (west to east)
+     - 547
+     - M5 every third free track above the spine (228 pins), M7 every second free track over the lanes
+       (319 pins); spread over 92.4 um, from x = 159.8 to 252.1
+   * - West
+     - ``pix_in_*``
+     - 258
+     - M4 every second track (0.096 um) in the channel band (113 pins), M6 every second free track
+       centred on the channel (145 pins); from y = 85.2 to 107.92
+   * - East
+     - ``pix_out_*``
+     - 258
+     - the same heights and layers as the west edge
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 42
+     - M5 every fourth track (0.192 um) under the spine
+
+Pins go in after the power grid, and a track that would start against a supply strap of its own layer
+is skipped ("free" tracks above), so that no pin wire has to jog at once.
+
+The pixel pin order is the file ``flow/dsc_core/pixel_pins.txt``: one pair ``pix_in_X pix_out_X`` a line,
+from south to north (data bits 0 to 255, then ``last``, then ``valid``). Both the pin script and the
+check (``flow/scripts/core_pin_order.tcl``, target ``core-pin-order``) read it. The check fails when a
+pair differs in height or layer, when the order does not rise from south to north, or when a pixel
+port is missing or listed twice.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch (one VDD and one VSS)
+   * - M1, M2
+     - rails in the spine and channel rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps in the spine and channel, rails up to M6
+     - 0.12 um
+     - 5.4 um
+   * - M5 (SRAM grid)
+     - straps across the SRAM's M4 rails
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - straps over everything, joined to the lanes' M5 supply pins (0.12 um pairs every 5.4 um)
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - straps over everything
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh from the bumps; M9 straps are the supply pins
+     - 1.6 um
+     - 7.2 um
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because
+the grid generator's default arrays break the cut spacing rules there. The flow's final report gets
+``set_layer_rc`` for M8 and M9, which the platform leaves without resistance.
+
+Sign-off feeds the grid from an assumed bump array: a 50 um grid for each rail, VSS offset from VDD by
+25 um in both directions, the two grids symmetric about the die centre. Each bump is a 16 um pad with a
+source point on every M9 strap of its rail under it. ``flow/scripts/core_sources.tcl`` (target
+``core-sources``) writes these points as TOML for ``[power]``: now 32 bumps and 64 points for each rail
+(two straps under each pad).
+
+Checks
+~~~~~~
+
+- ``core_floorplan.tcl`` stops the floorplan if the spine leaves 40 to 48 um or the channel 10 to 12 um.
+  It failed as it should when the lane outline in the lane's make fragment moved ahead of its abstract
+  (spine 48.384 um, and 77.76 um against the first scratch abstract).
+- ``core_check.tcl`` (target ``core-check``) reads the placed DEF: lane corners and orientations, both
+  channels at most 12 um, the SRAM inside the spine and clear of the channel band, every pin on the edge
+  of its interface and on M2 to M7. Seen to fail on a lane turned to N, on a scan pin moved to the north
+  edge on M8, and on a DEF older than the lane abstract (channel 12.96 um).
+- ``core_pin_order.tcl`` (target ``core-pin-order``). Seen to fail on two swapped lines of the order, a
+  missing pair, a pin moved by one track and a missing DEF.

@@ -44,3 +44,12 @@ overflow, or the placer's density overflow where no routing ran.
      - 9 (1,190 before repair)
      - 0
      - 7,903
+   * - :doc:`core-placement-1`
+     - 19e158d
+     - detailed placement (lanes as placed abstracts)
+     - +191.2
+     - 0
+     - -16.1 (no tree)
+     - 156 (trial route)
+     - not run
+     - 76,305
