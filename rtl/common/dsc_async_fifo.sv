@@ -71,7 +71,9 @@ module dsc_async_fifo #(
   end
 
   // READ POINTER
-  assign read_valid       = (read_gray != write_gray_at_read);
+  // A reset of the other half can reach this side as a pointer step in the same cycle as its
+  // own synchronized reset, so nothing is offered while this side is being reset.
+  assign read_valid       = read_rst_n && (read_gray != write_gray_at_read);
   assign read_enable      = read_pop && read_valid;
   assign read_binary_next = read_binary + 3'd1;
   assign read_data        = entry[read_binary[1:0]];

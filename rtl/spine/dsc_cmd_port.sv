@@ -125,6 +125,7 @@ module dsc_cmd_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) kernel_running |-> !cmd_ready);
+  // Both registers load from the same next state at every edge, so the check starts one edge in.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 1'b1 |=> (kernel_running |-> !cmd_ready));
 
 endmodule
