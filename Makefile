@@ -23,7 +23,14 @@ fabric-latency:
 model:
 	$(MAKE) -C model/protocol
 
+# README PICTURE
+# The placed top, drawn at 0.25 um a pixel and scaled to 860 pixels wide,
+# committed as doc/images/dsc_core.png.
+readme-picture: core-picture
+	mkdir -p doc/images
+	convert $(CORE_PICTURES)/dsc_core_placed.png -resize 860x doc/images/dsc_core.png
+
 # CONTINUOUS INTEGRATION
 ci: function-lane function-core fabric-latency lane-ci core-early
 
-.PHONY: function-lane function-core fabric-latency model ci
+.PHONY: function-lane function-core fabric-latency model readme-picture ci
