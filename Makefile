@@ -3,8 +3,10 @@ FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/dsc_lane.mk
 include flow/dsc_core.mk
+include flow/checks.mk
 
 # FUNCTION
 # Testbench and design checks of both levels; the lane is tested where it

@@ -567,7 +567,7 @@ module dsc_lane #(
 
   // FILL LATENCY
   // A beat at the pins is in the fill register one edge later and drives its pair's write in that cycle.
-  fill_registered: assert property (@(posedge clk) disable iff (!reset_n)
+  fill_registered: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !$past(reset_n) || !$past(fab_rd_valid)
     || (fill_valid && fill_busy[fill_stream[0]]
         && fill_stream == $past(fab_rd_stream) && fill_data == $past(fab_rd_data)));

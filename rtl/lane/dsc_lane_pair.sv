@@ -106,7 +106,7 @@ module dsc_lane_pair (
 
   // FILL HOP
   // A fill register that holds a beat drives both macros' write pins in the same cycle.
-  fill_written: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !fill_write || (even_enable && even_write && odd_enable && odd_write
                     && even_address == {fill_half, fill_row} && odd_address == {fill_half, fill_row}
                     && even_write_data == fill_data[63:0] && odd_write_data == fill_data[127:64]));

@@ -70,7 +70,7 @@ module dsc_lane_uop_buffer (
 
   // CREDIT CHECK
   // The spine sends only against credits, so a full buffer never takes a micro-op it cannot free.
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(uop_in_valid && count == 4'd8 && !remove));
   assign head_fields = entry_fields[read_pointer];
 

@@ -1,0 +1,104 @@
+# PROJECT CHECKS
+# What sign-off does not measure. Results go to build/checks.
+CHECK_BUILD = build/checks
+CHECK_FAULTS = $(CHECK_BUILD)/faults
+CHECK_LANE_NETLIST = $(LANE_PLACED)/dsc_lane.v
+CHECK_CORE_DEF = $(CORE_PLACED)/dsc_core.def
+CHECK_CORE_NETLIST = $(CORE_PLACED)/dsc_core.v
+CHECK_LANE_ROUTED = $(LANE_RESULTS)/5_2_route.odb
+CHECK_LANE_REPORT ?= build/signoff/dsc_lane/report.json
+CHECK_CORE_REPORT ?= build/signoff/dsc_core/report.json
+LANE_UTIL_TOLERANCE ?=
+
+.PHONY: checks checks-scan-lane checks-scan-core checks-reset checks-slvt checks-utilization checks-pixel-channel \
+  checks-ir checks-faults
+
+checks: checks-scan-lane checks-reset checks-slvt checks-utilization checks-pixel-channel
+
+# SCAN SHIFT
+checks-scan-lane: lane-place
+	python3 scripts/scan_shift.py $(CHECK_LANE_NETLIST) --top dsc_lane --chains 4 \
+	  --models rtl/macros/fakeram_256x64.sv --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_BUILD)/scan_lane
+
+# The top's netlist with the lane netlist below it, once the top has its chains.
+checks-scan-core: core-place lane-place
+	python3 scripts/scan_shift.py $(CHECK_CORE_NETLIST) $(CHECK_LANE_NETLIST) --top dsc_core --chains 20 \
+	  --models rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_128x64.sv --simulate '$(CHECK_GATE_SIM)' \
+	  --build $(CHECK_BUILD)/scan_core
+
+# RESET FROM UNKNOWN
+checks-reset:
+	python3 scripts/reset_x.py --simulate '$(CHECK_SIM)' --build $(CHECK_BUILD)/reset_x
+
+# SLVT SHARE
+checks-slvt: lane-place core-place
+	python3 scripts/slvt_share.py --lane $(CHECK_LANE_NETLIST) --top $(CHECK_CORE_DEF) --liberty $(ASAP7_SS_LIBS)
+
+# LANE UTILIZATION
+# Reported against the 53% target; LANE_UTIL_TOLERANCE (points) makes it a pass or fail.
+checks-utilization: lane-route
+	@mkdir -p $(CHECK_BUILD)
+	LAYOUT_ODB=$(CHECK_LANE_ROUTED) UTIL_TOLERANCE=$(LANE_UTIL_TOLERANCE) \
+	  $(CHECK_LAYOUT_RUN) scripts/lane_utilization.tcl > $(CHECK_BUILD)/utilization.log 2>&1; \
+	  status=$$?; sed -n '/^kind /,$$p' $(CHECK_BUILD)/utilization.log; \
+	  test $$status -eq 0 && grep -q -E '^LANE UTILIZATION (PASS|REPORTED)' $(CHECK_BUILD)/utilization.log
+
+# PIXEL CHANNEL
+# Channel widths and the bit order of the bus on both edges. The committed pin order is checked by core-pin-order.
+checks-pixel-channel: core-place
+	python3 scripts/pixel_channel.py $(CHECK_CORE_DEF) $(CORE_LANE_LEF)
+
+# IR SUM
+checks-ir:
+	python3 scripts/ir_sum.py --lane $(CHECK_LANE_REPORT) --top $(CHECK_CORE_REPORT)
+
+# BAD INPUTS
+# Each check on a copy with one fault, or with a file missing. A case passes
+# only if its check fails and gives the expected reason.
+define expect_failure
+	@if $(2) > $(CHECK_FAULTS)/$(1).log 2>&1; then cat $(CHECK_FAULTS)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
+	  elif ! grep -q -F '$(3)' $(CHECK_FAULTS)/$(1).log; then cat $(CHECK_FAULTS)/$(1).log; echo "$(1): failed, but not with '$(3)'"; exit 1; \
+	  else grep -F '$(3)' $(CHECK_FAULTS)/$(1).log | head -2; echo "$(1): failed, as it must"; fi
+endef
+
+checks-faults: lane-place core-place lane-route
+	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
+
+	awk '/\.SI\(/ && !/scan_in/ && ++count == 800 { sub(/\.SI\([^)]*\)/, ".SI(scan_cut)") } { print }' \
+	  $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/dsc_lane_cut.v
+	$(call expect_failure,scan_cut,python3 scripts/scan_shift.py $(CHECK_FAULTS)/dsc_lane_cut.v --top dsc_lane --chains 4 \
+	  --models rtl/macros/fakeram_256x64.sv --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_FAULTS)/scan_cut,the pattern does not come out)
+	$(call expect_failure,scan_missing,python3 scripts/scan_shift.py $(CHECK_FAULTS)/none.v --top dsc_lane --chains 4 \
+	  --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_FAULTS)/scan_missing,no file)
+	sed '70a\ this is not a netlist @' $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/dsc_lane_unreadable.v
+	$(call expect_failure,scan_unreadable,python3 scripts/scan_shift.py $(CHECK_FAULTS)/dsc_lane_unreadable.v --top dsc_lane --chains 4 \
+	  --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_FAULTS)/scan_unreadable,cannot read)
+	$(call expect_failure,scan_timeout,python3 scripts/scan_shift.py $(CHECK_LANE_NETLIST) --top dsc_lane --chains 4 \
+	  --models rtl/macros/fakeram_256x64.sv --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_FAULTS)/scan_timeout --timeout 0,ran past)
+
+	grep -v "cmd_irq *<= 1'b0;" rtl/spine/dsc_cmd_port.sv > $(CHECK_FAULTS)/dsc_cmd_port.sv
+	$(call expect_failure,reset_irq,python3 scripts/reset_x.py --simulate '$(CHECK_SIM)' \
+	  --replace rtl/spine/dsc_cmd_port.sv=$(CHECK_FAULTS)/dsc_cmd_port.sv --build $(CHECK_FAULTS)/reset_irq,cmd_irq: unknown)
+
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_LANE_NETLIST) > $(CHECK_FAULTS)/dsc_lane_slvt.v
+	$(call expect_failure,slvt,python3 scripts/slvt_share.py --lane $(CHECK_FAULTS)/dsc_lane_slvt.v --top $(CHECK_CORE_DEF) \
+	  --liberty $(ASAP7_SS_LIBS),FIGURE slvt_share_pct)
+
+	$(call expect_failure,utilization,env LAYOUT_ODB=$(CHECK_LANE_ROUTED) UTIL_TOLERANCE=0.5 $(CHECK_LAYOUT_RUN) \
+	  scripts/lane_utilization.tcl,more than 0.5 points)
+	$(call expect_failure,utilization_missing,env LAYOUT_ODB=$(CHECK_FAULTS)/none.odb $(CHECK_LAYOUT_RUN) \
+	  scripts/lane_utilization.tcl,names no file)
+
+	sed -e 's/^\( *- \)pix_out_data\[3\] + NET pix_out_data\[3\] /\1pix_out_data[4] + NET pix_out_data[3] /' \
+	  -e 's/^\( *- \)pix_out_data\[4\] + NET pix_out_data\[4\] /\1pix_out_data[3] + NET pix_out_data[4] /' \
+	  $(CHECK_CORE_DEF) > $(CHECK_FAULTS)/dsc_core_swapped.def
+	$(call expect_failure,pixel_order,python3 scripts/pixel_channel.py $(CHECK_FAULTS)/dsc_core_swapped.def $(CORE_LANE_LEF),bit order differs)
+	awk '$$2 == "u_lane0" && $$3 == "dsc_lane" { $$8 += 1000 } { print }' $(CHECK_CORE_DEF) > $(CHECK_FAULTS)/dsc_core_wide.def
+	$(call expect_failure,channel_width,python3 scripts/pixel_channel.py $(CHECK_FAULTS)/dsc_core_wide.def $(CORE_LANE_LEF),too wide)
+
+	printf '{"top": "dsc_core", "figures": {"ir_drop_pct": 2.9}}\n' > $(CHECK_FAULTS)/core_report.json
+	$(call expect_failure,ir_missing,python3 scripts/ir_sum.py --lane $(CHECK_FAULTS)/none.json --top $(CHECK_FAULTS)/core_report.json,no report)
+	printf '{"top": "dsc_lane", "figures": {"ir_drop_pct": 0.5}}\n' > $(CHECK_FAULTS)/lane_report.json
+	$(call expect_failure,ir_over,python3 scripts/ir_sum.py --lane $(CHECK_FAULTS)/lane_report.json --top $(CHECK_FAULTS)/core_report.json,FIGURE ir_drop_sum_pct)
+	printf '{"top": "dsc_lane", "figures": {}}\n' > $(CHECK_FAULTS)/lane_no_ir.json
+	$(call expect_failure,ir_no_figure,python3 scripts/ir_sum.py --lane $(CHECK_FAULTS)/lane_no_ir.json --top $(CHECK_FAULTS)/core_report.json,no ir_drop_pct)
