@@ -49,21 +49,21 @@ are named by their plusargs (``test=...``).
        beats, so the next burst completes the old one, and a reused read ID first gets stale beats.
      - serious
      - ``rst_n`` is also the AXI4 interface reset, which the network interface shares.
-     - ``test=reset_core``: a core reset with reads and writes outstanding, and a command in the
+     - ``test=core_reset``: a core reset with reads and writes outstanding, and a command in the
        first cycle after it
    * - The ring has no ready, yet the crossing used a four-phase handshake. Frames at full rate
        arrive every ring cycle, and frames for a node in core reset were taken and lost.
      - serious
      - Four-entry dual-clock FIFOs with Gray pointers in each direction. A request carries a state
        field, and a node in reset or with a full FIFO refuses it, so the master sends it again.
-     - ``test=ring`` (back-to-back frames, refusals) and ``test=reset_ring`` (each reset alone, both
+     - ``test=ring`` (back-to-back frames, refusals) and ``test=ring_reset`` (each reset alone, both
        together, and a reset in each cycle of a transfer between the clocks)
    * - A core reset while a tile streams holds the pixel stage valids low for 64 cycles, and about
        66 beats never reach the neural engine.
      - serious
      - The three pixel stages have no reset. ``pix_out_valid`` is known three cycles after
        ``pix_in_valid`` is.
-     - ``test=reset_core`` checks the tile beat for beat, and the four-state reset simulation drives
+     - ``test=core_reset`` checks the tile beat for beat, and the four-state reset simulation drives
        ``pix_in_valid``
    * - The top's share of the IR-drop limit could not be met with one source point per bump at a
        50 um pitch (about 2.7% at 1.6 W/mm2).
@@ -102,11 +102,11 @@ are named by their plusargs (``test=...``).
      - Acceptance is the response frame, which the core half sends only after it executed the
        request. The master resends a taken request whose response has not come within 128 ring
        cycles.
-     - ``test=reset_ring`` (a core reset swept across the cycles of a ring transfer, with the
+     - ``test=ring_reset`` (a core reset swept across the cycles of a ring transfer, with the
        descriptor read back)
    * - Two writes to one field are sent back to back. The first is refused at the last cycle of a
        core reset, the second is taken, and the resent first then overwrites the newer value.
      - serious
      - The ring master keeps one request outstanding to a core, and sends the next only after the
        previous one's response.
-     - ``test=ring`` and ``test=reset_ring`` (writes at reset release, read back)
+     - ``test=ring`` and ``test=ring_reset`` (writes at reset release, read back)

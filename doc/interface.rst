@@ -269,6 +269,10 @@ unsigned indices. For index *k* from 0 to ``COUNT0`` - 1, the line at ``BASE`` +
 carries stream words 8 *k* to 8 *k* + 7. ``SCALE`` is ``CTRL[7:4]``, and values below 6 are taken as 6.
 Indices left over in the last index word are discarded.
 
+A memory stream, read or write, uses its whole buffer as circular storage from word 0, so after a
+kernel with a memory stream on buffer *s* the contents of that buffer are undefined for later resident
+reads.
+
 A stream's length is ``COUNT0`` x ``COUNT1`` words for resident streams, 8 x ``COUNT0`` x ``COUNT1`` for
 strided memory streams and 8 x ``COUNT0`` for indirect ones. A count of zero gives an empty stream. A
 write stream takes exactly its length from its output queue. A memory read stream uses its buffer as a
@@ -429,6 +433,12 @@ The ring master must keep the following rules, which the node relies on.
 - At least two idle ring cycles in every 32, so that the node's pass buffer can empty.
 
 Because one request is outstanding at a time, a retried write can never overtake a later one.
+
+``rst_ring_n`` is the reset of the whole ring, so the master and every node are reset together and
+frames in flight are lost. A node decides which word of a frame it sees by counting from the first
+valid word after its reset. A ring reset that ends inside a frame can therefore pass on that frame's
+data word alone, which the next node would take as a header. This is harmless only while the whole
+ring is reset together, and it is listed as open in the plan.
 
 Registers
 ~~~~~~~~~

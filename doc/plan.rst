@@ -289,3 +289,14 @@ most twelve runs that take under 40 seconds together. The lane is tested where i
 (``dut.u_lane0``). The memory protocol of the stream buffers and the commit unit's pending table are
 model-checked in Murphi (:doc:`protocol`, ``make model``), and each counterexample is a directed test
 case.
+
+Open points
+-----------
+
+- A ring reset that ends inside a frame can leave a lone data word on the ring, which the next node
+  would read as a header. The ring master and every node share the ring reset, so the whole ring is
+  cleared together in normal use, but a node reset alone is not protected.
+- The seven directed lane tests that the protocol models give (:doc:`protocol`, section Directed
+  tests) are not yet in the testbench as directed tests.
+- The testbench does not see the round-robin order between lanes on AR and AW, and runs only
+  ``QUEUE_DEPTH`` 4.
