@@ -53,3 +53,39 @@ overflow, or the placer's density overflow where no routing ran.
      - 156 (trial route)
      - not run
      - 76,305
+   * - :doc:`lane-final-1`
+     - working tree of 12-22 23:52
+     - GDS, whole sign-off
+     - +45.6 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not kept
+     - 0
+     - 7,934
+   * - :doc:`lane-final-2`
+     - working tree of 12-23 00:50
+     - GDS, whole sign-off
+     - +52.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 279 over the reduced capacity, none short of tracks
+     - 0
+     - 7,923
+   * - :doc:`lane-final-2`, outline trial 172.8 um
+     - working tree of 12-23 00:24
+     - GDS, no sign-off
+     - +63.0 (extracted)
+     - 0
+     - +10.7 (extracted)
+     - 474 over the reduced capacity, none short of tracks
+     - 0
+     - 7,926
+   * - :doc:`bench-1`
+     - 50aa796
+     - RTL testbench, 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
