@@ -9,13 +9,13 @@ include flow/dsc_core.mk
 include flow/checks.mk
 
 # FUNCTION
-# Testbench and design checks of both levels; the lane is tested where it
-# stands in the top.
+# Design, testbench and mutant checks of both levels; the lane is tested
+# where it stands in the top.
 function-lane:
-	signoff run signoff/dsc_lane.toml --only lock,design,bench --out build/ci/lane_function -j $(FLOW_THREADS)
+	signoff run signoff/dsc_lane.toml --only lock,design,bench,mutants --out build/ci/lane_function -j $(FLOW_THREADS)
 
 function-core:
-	signoff run signoff/dsc_core.toml --only lock,design,bench --out build/ci/core_function -j $(FLOW_THREADS)
+	signoff run signoff/dsc_core.toml --only lock,design,bench,mutants --out build/ci/core_function -j $(FLOW_THREADS)
 
 fabric-latency:
 	python3 scripts/fabric_latency.py --threads $(FLOW_THREADS)
