@@ -42,7 +42,10 @@ module dsc_axi_memory
   int write_latency_min = 4;
   int write_latency_max = 4;
   bit interleave        = 1'b0;
+  longint w_hold_after  = -1;             // W beats taken before wready stays low, -1 for none
+  int w_ready_period    = 0;              // wready only every this many cycles, 0 for none
   int read_errors [16];                   // bursts of an ID still to answer with SLVERR
+  bit read_hold [16];                     // IDs whose R beats wait
   int write_errors [16];
 
   // STATE
@@ -117,7 +120,7 @@ module dsc_axi_memory
         reads[current_read][0].beat > 0)
       return current_read;
     for (int id = 0; id < 16; id++)
-      if (reads[id].size() > 0 && reads[id][0].due <= cycle) candidates.push_back(id);
+      if (reads[id].size() > 0 && reads[id][0].due <= cycle && !read_hold[id]) candidates.push_back(id);
     if (candidates.size() == 0) return -1;
     if (!interleave) begin
       int best = candidates[0];
@@ -153,6 +156,7 @@ module dsc_axi_memory
     for (int id = 0; id < 16; id++) begin
       read_errors[id] = 0;
       write_errors[id] = 0;
+      read_hold[id] = 0;
     end
     clear_logs();
     read_beats = 0;
@@ -238,7 +242,8 @@ module dsc_axi_memory
         write_beats++;
       end
       awready <= chance(aw_ready_percent);
-      wready <= chance(w_ready_percent);
+      wready <= chance(w_ready_percent) && !(w_hold_after >= 0 && write_beats >= w_hold_after)
+                && (w_ready_period == 0 || cycle % w_ready_period == 0);
 
       // A burst is written once its address and all four beats have arrived.
       if (aw_ids.size() > 0 && w_beats.size() >= 4) begin

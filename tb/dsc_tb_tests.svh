@@ -22,6 +22,7 @@
   task automatic test_workload();
     real figure;
     real other;
+    real upper;
     u_ring.pass_percent = 20;
     u_pixel.valid_percent = 80;
     fill_buffers(READ_REGION);
@@ -29,10 +30,12 @@
     time_kernel(0, 2, 1, other);
     fill_buffers(READ_REGION + 40'h10_0000);
     time_kernel(0, 1, 2, figure);
+    time_kernel(3, 1, 0, upper);
     check_counters("MAC kernel");
     $display("FIGURE macs_per_cycle %.2f", figure);
     if (figure < 15.995) fail($sformatf("%.2f MACs a cycle, the specification's rate is 16", figure));
     if (other < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on one pair", other));
+    if (upper < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on pair 1", upper));
     dump_buffer(2, 3, "MAC results");
   endtask
 
@@ -89,6 +92,18 @@
     run_kernel("bursts to one buffer");
     expect_back_to_back("one buffer");
 
+    // back-to-back fills against queue refills
+    plan_all_off();
+    kernel_first = 6;
+    kernel_body = '{make_uop(OP_PASS, 3'd0, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0)};
+    kernel_iterations = 64;
+    for (int l = 0; l < LANES; l++) begin
+      kernel_plan[l][0] = memory_read(READ_REGION + 40'h10_0000 + 40'(l * 'h1000), 8);
+      kernel_plan[l][2] = memory_write(4, next_write_region(512), 8);
+    end
+    run_kernel("fills against refills");
+    expect_back_to_back("fills against refills");
+
     dump_buffer(1, 3, "one-buffer results");
     dump_buffer(0, 3, "one-lane results");
   endtask
@@ -144,6 +159,31 @@
     end
     run_kernel("indirect stream, index queue from a resident stream");
     check_counters("indirect");
+
+    // stream 2 on index queue Q3, still fed from buffer 3
+    plan_all_off();
+    kernel_first = 36;
+    kernel_body = '{make_uop(OP_ADD, 3'd2, SRC_IMM, SRC_ZERO, DST_Q5, 1, 0, 0, 0, 16'h0007)};
+    kernel_iterations = 152;
+    plan_stream(3, resident_read(0, 1, 5));
+    for (int l = 0; l < LANES; l++) begin
+      kernel_plan[l][2] = indirect_read(READ_REGION + 40'(l * 'h100_0000 + 'h80_0000), 7, 3, 19);
+      kernel_plan[l][1] = memory_write(5, next_write_region(152 * 8), 19);
+    end
+    run_kernel("indirect stream 2 on index queue Q3");
+
+    // stream 3 on index queue Q1, with a scale of 11
+    plan_all_off();
+    kernel_first = 32;
+    kernel_body = '{make_uop(OP_MIN, 3'd3, SRC_IMM, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 16'h3FFF)};
+    kernel_iterations = 80;
+    for (int l = 0; l < LANES; l++) begin
+      kernel_plan[l][1] = memory_read(INDEX_REGION + 40'(l * 'h1000), 1);
+      kernel_plan[l][3] = indirect_read(READ_REGION + 40'(l * 'h100_0000), 11, 1, 10);
+      kernel_plan[l][0] = memory_write(4, next_write_region(80 * 8), 10);
+    end
+    run_kernel("indirect stream 3 on index queue Q1");
+    check_counters("indirect streams 2 and 3");
   endtask
 
   // LONG OUTPUT
@@ -160,6 +200,7 @@
       plan_stream(0, resident_read(0, 1, 256, 0, n / 256));
       plan_stream(1, resident_read(0, 1, 256, 0, n / 256));
       for (int l = 0; l < LANES; l++) kernel_plan[l][2] = memory_write(4, next_write_region(n * 8), n / 8);
+      plan_stream(3, memory_read(READ_REGION, 0));
       run_kernel($sformatf("memory output of %0d words", n));
       cycles[pass] = kernel_cycles;
     end
@@ -168,6 +209,71 @@
              test_name, cycles[0], cycles[1], slope);
     if (slope > 2.2) fail($sformatf("%.3f cycles an iteration, more than 10%% over the AXI4 write rate", slope));
     check_counters("long output");
+    stalled_read();
+    slow_write_beats();
+  endtask
+
+  // The kernel is stalled by holding the R beats of S1. Holding W instead would also hold the
+  // spine's request slots, which stops the reads before the buffer of S0 is full.
+  task automatic stalled_read();
+    longint reads = -1;
+    plan_all_off();
+    kernel_first = 2;
+    kernel_body = '{make_uop(OP_ADD, 3'd0, 3'd1, SRC_ZERO, DST_Q4, 1, 1, 0, 0, 0)};
+    kernel_iterations = 320;
+    for (int l = 0; l < LANES; l++) begin
+      kernel_plan[l][0] = memory_read(READ_REGION + 40'h20_0000 + 40'(l * 'h1_0000), 40);
+      kernel_plan[l][1] = memory_read(READ_REGION + 40'h28_0000 + 40'(l * 'h1_0000), 40);
+      kernel_plan[l][2] = memory_write(4, next_write_region(2560), 40);
+      u_memory.read_hold[4 * l + 1] = 1;
+    end
+    configure_kernel();
+    start_kernel();
+
+    // the kernel stalls once no more lines are read
+    forever begin
+      longint now = 0;
+      wait_cycles(200);
+      for (int l = 0; l < LANES; l++) now += u_memory.ar_log[4 * l].size();
+      if (now == reads) break;
+      reads = now;
+    end
+    if (!u_command.kernel_running) fail("the kernel ended while the R beats of S1 were held");
+
+    // A read stream requests a line only once its buffer has room for it.
+    for (int l = 0; l < LANES; l++) begin
+      bit [31:0] moved;
+      int lines = u_memory.ar_log[4 * l].size();
+      ring_read(l, REG_MOVED, moved);
+      $display("%s: lane %0d read %0d lines of S0 with S1 held and moved %0d words", test_name, l, lines, moved);
+      if (8 * lines > 256 + moved)
+        fail($sformatf("lane %0d read %0d lines while its stream had moved only %0d words", l, lines, moved));
+      u_memory.read_hold[4 * l + 1] = 0;
+    end
+    finish_kernel("kernel stalled on S1");
+  endtask
+
+  // The lanes' write-beat credits are not visible at the core ports, so W backpressure stands in
+  // for withholding them.
+  task automatic slow_write_beats();
+    plan_all_off();
+    kernel_first = 3;
+    kernel_body = '{make_uop(OP_PASS, 3'd3, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0)};
+    kernel_iterations = 320;
+    plan_stream(3, resident_read(0, 1, 320));
+    for (int l = 0; l < LANES; l++) kernel_plan[l][2] = memory_write(4, next_write_region(2560), 40);
+    configure_kernel();
+    u_memory.w_hold_after = u_memory.write_beats;
+    start_kernel();
+
+    // no W beat until the buffers and output queues are full, then one in four cycles
+    wait_cycles(800);
+    if (!u_command.kernel_running) fail("the kernel ended with no W beat taken");
+    u_memory.w_hold_after = -1;
+    u_memory.w_ready_period = 4;
+    finish_kernel("kernel on slow W");
+    u_memory.w_ready_period = 0;
+    check_counters("slow W");
   endtask
 
   // AXI STRESS
@@ -309,6 +415,56 @@
     run_kernel("kernel of no iterations");
     check_counters("kernel of no iterations");
     dump_buffer(2, 3, "command results");
+    u_command.gap_percent = 0;
+    for (int pass = 0; pass < 3; pass++) commit_then_read(pass);
+  endtask
+
+  // Kernel A ends with commits to words 0 to 7 of buffer 2, and kernel B, started by a START that
+  // waits in the command port, reads those words first and buffer 0 beside them on the same pair.
+  // Only the CTRL registers of S2 and S3 change between the two, so that the ring writes fit in A.
+  task automatic commit_then_read(input int pass);
+    localparam int N = 520;
+    bit [63:0] body_b [$];
+    u_memory.read_latency_min = 2 + 6 * pass;
+    u_memory.read_latency_max = 2 + 9 * pass;
+    u_memory.r_gap_percent = 10 * pass;
+    body_b = '{make_uop(OP_ADD, 3'd0, 3'd2, SRC_ZERO, DST_Q5, 0, 0, 0, 0, 0),
+               make_uop(OP_SUB, 3'd0, 3'd2, SRC_ZERO, DST_Q5, 1, 1, 0, 0, 0),
+               make_uop(OP_ADD, SRC_IMM, SRC_IMM, SRC_ZERO, DST_Q4, 0, 0, 0, 0, 16'(pass + 1))};
+    if (!program_loaded(72, body_b)) load_program(72, body_b);
+
+    // kernel A
+    plan_all_off();
+    kernel_first = 70;
+    kernel_body = '{make_uop(OP_PASS, 3'd3, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0),
+                    make_uop(OP_PASS, 3'd3, SRC_ZERO, SRC_ZERO, DST_Q5, 1, 0, 0, 0, 0)};
+    kernel_iterations = N;
+    plan_stream(0, resident_read(0, 1, N));
+    plan_stream(1, resident_write(4, 0, 1, N));
+    plan_stream(2, resident_write(5, 0, 1, N));
+    for (int l = 0; l < LANES; l++)
+      kernel_plan[l][3] = memory_read(READ_REGION + 40'h40_0000 + 40'(l * 'h1_0000), 2 * N / 8);
+    configure_kernel();
+    start_kernel();
+    u_command.wait_sent();
+
+    // kernel B's descriptors and START while A runs
+    for (int l = 0; l < LANES; l++) begin
+      ring_write(l, 8 * 2 + REG_CTRL, make_ctrl(MODE_RESIDENT, 1'b0));
+      ring_write(l, 8 * 3 + REG_CTRL, make_ctrl(MODE_STRIDED, 1'b1, 5));
+    end
+    if (!u_command.kernel_running) fail("kernel A ended before kernel B's descriptors were written");
+    u_command.push(make_start(72, 74, N));
+    kernels_run++;
+    while (cmd_irq !== 1'b1) @(posedge clk);
+    check_traffic("kernel A before a pending-commit read");
+
+    // kernel B
+    kernel_first = 72;
+    kernel_body = body_b;
+    if (!model.run_kernel(72, 74, N)) fail($sformatf("the model cannot run kernel B: %s", model.failure));
+    u_memory.clear_logs();
+    finish_kernel("kernel B after pending commits");
   endtask
 
   // RING
@@ -419,6 +575,19 @@
     plan_stream(3, memory_write(5, next_write_region(1024), 16));
     run_kernel("MAC chain");
     check_counters("MAC chain");
+
+    // addends from Q0 and Q1, a chain through Q2, single-word refills and a negative stride
+    plan_all_off();
+    kernel_first = 20;
+    kernel_body = '{make_uop(OP_MAC, 3'd0, SRC_IMM, 3'd1, 3'd2, 1, 0, 1, 4'd9, 16'h0123),
+                    make_uop(OP_MAC, 3'd2, 3'd2, 3'd2, 3'd2, 1, 0, 0, 4'd13, 0),
+                    make_uop(OP_MAC, 3'd2, SRC_IMM, 3'd0, DST_Q4, 1, 0, 1, 4'd4, 16'hFF81)};
+    kernel_iterations = 96;
+    plan_stream(0, resident_read(250, -3, 192));
+    plan_stream(1, resident_read(5, 2, 96));
+    for (int l = 0; l < LANES; l++) kernel_plan[l][3] = memory_write(4, next_write_region(768), 12);
+    run_kernel("addends from Q0 and Q1");
+    check_counters("addends from Q0 and Q1");
     dump_buffer(2, 3, "bypass results");
   endtask
 
@@ -498,6 +667,31 @@
     run_kernel("kernel stored before a core reset");
     check_counters("after a core reset");
     dump_buffer(2, 3, "results after a core reset");
+    write_longer_than_output();
+  endtask
+
+  // A write stream of 32 words behind a body of 24 words keeps END waiting until a reset.
+  task automatic write_longer_than_output();
+    plan_all_off();
+    kernel_first = 80;
+    for (int k = 0; k < 24; k++)
+      kernel_body.push_back(make_uop(OP_ADD, SRC_IMM, SRC_ZERO, SRC_ZERO, DST_Q4, 0, 0, 0, 0, 16'(k * 'h111)));
+    kernel_iterations = 1;
+    for (int l = 0; l < LANES; l++) kernel_plan[l][2] = memory_write(4, next_write_region(256), 4);
+    configure_kernel();
+    if (model.run_kernel(80, 103, 1)) fail("the model completes a kernel whose write stream is longer than its output");
+    u_memory.clear_logs();
+    u_command.push(make_start(80, 103, 1));
+    kernels_run++;
+    u_command.wait_sent();
+    for (int k = 0; k < 1200 && cmd_irq !== 1'b1; k++) wait_cycles(1);
+    if (cmd_irq !== 1'b0) fail("cmd_irq rose for a kernel whose write stream is longer than its output");
+    expect_register(TARGET_SPINE, REG_STATUS, 32'h1, "STATUS of a kernel waiting for ever");
+    for (int l = 0; l < LANES; l++)
+      if (u_memory.aw_log[4 * l + 2].size() > 3)
+        fail($sformatf("lane %0d wrote %0d lines from 3 lines of output", l, u_memory.aw_log[4 * l + 2].size()));
+    core_reset(64);
+    expect_register(TARGET_SPINE, REG_STATUS, 32'h0, "STATUS after the reset of a waiting kernel");
   endtask
 
   // RING RESET
