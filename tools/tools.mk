@@ -12,6 +12,10 @@ synth_log_check = grep -E 'FLOW-040|PROOF-001' $(1) && ! grep -H -E '\[SDC-[0-9]
 PNR_EXE := /usr/local/bin/laypnr
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# $(call pnr_cts_args,BUFFERS,SKEW) gives the clock tree options. The tree
+# builder trades skew for slack unless -max_skew bounds it (ps).
+pnr_cts_args = -sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)
+
 # $(call pnr_log_check,LOGS) fails on a constraint that matched nothing and
 # on any error in the layout logs.
 pnr_log_check = ! grep -H -E 'STA-[0-9]+\].*not found|\[ERROR' $(1)
