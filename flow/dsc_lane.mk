@@ -60,7 +60,7 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes, not their dates:
 # each key hashes the stage's own files and settings and the key of the stage
 # before, and the stamp file carries the key in its name.
-stage_key = $(firstword $(shell { echo '$(1)'; echo '$(3)'; cat $(2); } | sha256sum))
+stage_key = $(firstword $(shell { echo '$(1)'; echo '$(3)'; cat $(2) /dev/null; } | sha256sum))
 
 LANE_KEY_SYNTH := $(call stage_key,synth,$(LANE_RTL) $(LANE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(LANE_PARAMS) $(LANE_DONT_USE) $(LANE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS))
 LANE_KEY_FLOORPLAN := $(call stage_key,$(LANE_KEY_SYNTH),$(LANE_FLOW_SDC) $(LANE_CONFIG) flow/scripts/lane_pins.tcl flow/scripts/lane_scan_swap.tcl,$(LANE_DIE_AREA) $(LANE_CORE_AREA))
@@ -76,7 +76,7 @@ LANE_STAMP_PLACE = $(LANE_STAMPS)/place.$(LANE_KEY_PLACE)
 
 # A stage that runs clears its own stamps and those of every later stage,
 # whose results it is about to overwrite.
-LANE_STAGES = synth floorplan macros grid place cts route
+LANE_STAGES = synth floorplan macros grid place cts route final
 
 define stage_begin
 	@mkdir -p $(LANE_STAMPS)
@@ -86,7 +86,7 @@ define stage_begin
 	done
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-check lane-equiv lane-early lane-abstract lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-equiv lane-early lane-abstract lane-ci lane-clean
 
 # SYNTHESIS
 # Synthesis reads a copy of the RTL, which the equivalence check takes as its
@@ -138,7 +138,7 @@ $(LANE_STAMP_PLACE): | $(LANE_STAMP_GRID)
 	$(call stage_begin,place)
 	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	rm -rf $(LANE_PLACED) && mkdir -p $(LANE_PLACED)
-	LANE_RESULTS=$(LANE_RESULTS) LANE_PLACED=$(LANE_PLACED) \
+	LANE_EXPORT_STAGE=3_place LANE_EXPORT=$(LANE_PLACED) \
 	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_export.tcl > $(LANE_PLACED)/export.log 2>&1 \
 	  || { tail -30 $(LANE_PLACED)/export.log; exit 1; }
 	test -s $(LANE_PLACED)/dsc_lane.def && test -s $(LANE_PLACED)/dsc_lane.v
@@ -152,28 +152,75 @@ lane-place: $(LANE_STAMP_PLACE)
 	  || { echo 'lane-place: the constraints leave paths or ports untimed'; exit 1; }
 
 # CLOCK TREE
-# Not part of continuous integration yet.
-LANE_KEY_CTS := $(call stage_key,$(LANE_KEY_PLACE),flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl flow/scripts/lane_scan_stitch.tcl,)
+# The tree is built from the buffers below with its skew bounded, because
+# the tree builder otherwise trades skew for slack and the port registers
+# must stay near the mean arrival.
+LANE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+LANE_CLOCK_SKEW ?= 40
+LANE_TREE_FLOW = $(LANE_FLOW) CTS_ARGS='$(call pnr_cts_args,$(LANE_CLOCK_BUFFERS),$(LANE_CLOCK_SKEW))'
+
+LANE_KEY_CTS := $(call stage_key,$(LANE_KEY_PLACE),flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl flow/scripts/lane_scan_stitch.tcl,$(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW) $(call pnr_cts_args,,))
 LANE_STAMP_CTS = $(LANE_STAMPS)/cts.$(LANE_KEY_CTS)
 
 $(LANE_STAMP_CTS): | $(LANE_STAMP_PLACE)
 	$(call stage_begin,cts)
-	$(LANE_FLOW) do-4_1_cts do-4_cts
+	$(LANE_TREE_FLOW) do-4_1_cts do-4_cts
 	touch $@
 
 lane-cts: $(LANE_STAMP_CTS)
 
 # ROUTING
-# A trial of the routed lane, outside continuous integration.
+# Global route with repair, detailed route with antenna repair, then fill
+# cells in every row.
 LANE_KEY_ROUTE := $(call stage_key,$(LANE_KEY_CTS),,)
 LANE_STAMP_ROUTE = $(LANE_STAMPS)/route.$(LANE_KEY_ROUTE)
 
 $(LANE_STAMP_ROUTE): | $(LANE_STAMP_CTS)
 	$(call stage_begin,route)
-	$(LANE_FLOW) do-5_1_grt do-5_2_route
+	$(LANE_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 lane-route: $(LANE_STAMP_ROUTE)
+
+# FINAL LANE
+# The final database, DEF, netlist and merged GDS go to build/dsc_lane/final,
+# where sign-off reads them, with timing on extracted parasitics at every
+# corner, the cell and Vt figures and the clock tree's skew and latency.
+LANE_FINAL = $(LANE_BUILD)/final
+LANE_PICTURES = $(LANE_BUILD)/pictures
+LANE_IMAGE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LANE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+LANE_KEY_FINAL := $(call stage_key,$(LANE_KEY_ROUTE),flow/scripts/lane_export.tcl,)
+LANE_STAMP_FINAL = $(LANE_STAMPS)/final.$(LANE_KEY_FINAL)
+
+$(LANE_STAMP_FINAL): | $(LANE_STAMP_ROUTE)
+	$(call stage_begin,final)
+	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -rf $(LANE_FINAL) && mkdir -p $(LANE_FINAL)
+	for view in odb def v gds sdc; do cp $(LANE_RESULTS)/6_final.$$view $(LANE_FINAL)/dsc_lane.$$view; done
+	LANE_EXPORT_STAGE=6_final LANE_EXPORT=$(CURDIR)/$(LANE_FINAL) \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_export.tcl > $(LANE_FINAL)/export.log 2>&1 \
+	  || { tail -30 $(LANE_FINAL)/export.log; exit 1; }
+	cat $(LANE_FINAL)/timing.txt $(LANE_FINAL)/stats.txt $(LANE_FINAL)/clock.txt
+	touch $@
+
+$(LANE_PICTURES)/final.png: $(LANE_STAMP_FINAL) flow/scripts/lane_image.tcl
+	mkdir -p $(LANE_PICTURES)
+	LAYOUT_LEFS='$(LANE_LEFS)' LAYOUT_DEF=$(LANE_FINAL)/dsc_lane.def LAYOUT_PNG=$(CURDIR)/$@ \
+	  $(LANE_IMAGE_RUN) flow/scripts/lane_image.tcl > $(LANE_PICTURES)/final.log 2>&1 \
+	  || { tail -20 $(LANE_PICTURES)/final.log; exit 1; }
+	test -s $@
+
+lane-final: $(LANE_STAMP_FINAL) $(LANE_PICTURES)/final.png
+	@$(call pnr_log_check,$(LANE_LOGS)/[456]_*.log $(LANE_FINAL)/export.log) \
+	  || { echo 'lane-final: a constraint matched nothing, or a step failed'; exit 1; }
+	@test -s $(LANE_FINAL)/dsc_lane.gds || { echo 'lane-final: no merged GDS'; exit 1; }
+	@! grep -H 'Warning' $(LANE_FINAL)/setup_check.txt \
+	  || { echo 'lane-final: the constraints leave paths or ports untimed'; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 lane-check: lane-place
@@ -188,17 +235,19 @@ lane-equiv: lane-place
 
 # ABSTRACT FOR THE TOP
 # LEF and one Liberty view per corner, each corner in a session of its own.
-# The placed lane (3_place) gives views with an ideal clock; 4_cts gives them
-# with the lane's tree latency.
+# The placed lane (3_place) gives views with an ideal clock, 4_cts gives them
+# with the lane's tree latency, and the final lane (6_final) gives them on
+# its extracted parasitics.
 LANE_ABSTRACT = $(LANE_BUILD)/abstract
 LANE_ABSTRACT_STAGE ?= 3_place
+LANE_ABSTRACT_NEEDS = $(or $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place),$(if $(filter 4_cts,$(LANE_ABSTRACT_STAGE)),lane-cts),$(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),lane-final),$(error LANE_ABSTRACT_STAGE must be 3_place, 4_cts or 6_final))
 
-lane-abstract: $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place,lane-cts)
+lane-abstract: $(LANE_ABSTRACT_NEEDS)
 	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(LANE_ABSTRACT)/dsc_lane_views.sdc
 	for corner in slow typ fast; do \
 	  LANE_RESULTS=$(LANE_RESULTS) LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_VIEW_SDC=$(LANE_ABSTRACT)/dsc_lane_views.sdc \
-	  LANE_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) \
+	  LANE_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) LANE_VIEW_SPEF=$(CURDIR)/$(LANE_FINAL)/dsc_lane.spef \
 	    $(LANE_FLOW) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
 	    > $(LANE_ABSTRACT)/$$corner.log 2>&1; \
 	  test -s $(LANE_ABSTRACT)/dsc_lane_$$corner.lib || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \

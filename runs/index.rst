@@ -64,7 +64,7 @@ overflow, or the placer's density overflow where no routing ran.
      - 7,934
    * - :doc:`lane-final-2`
      - working tree of 12-23 00:50
-     - GDS, whole sign-off
+     - GDS, whole sign-off, PASS
      - +52.7 (sign-off)
      - 0
      - +10.0 (sign-off)
@@ -89,3 +89,21 @@ overflow, or the placer's density overflow where no routing ran.
      - n/a
      - n/a
      - n/a
+   * - :doc:`bench-2`
+     - working tree of 12-23 02:15
+     - RTL testbench, 12 runs, mutants and coverage at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`core-route-1`
+     - working tree of 2026-12-23 02:05
+     - merged GDS (lanes from their final views and GDS)
+     - +148.1 (+25.2 flat)
+     - 0
+     - +5.1 (+4.4 flat)
+     - 235 (global route)
+     - 0
+     - 82,270

@@ -47,8 +47,11 @@ export LANE_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(LANE_FLOW_DIR)/scripts/lane_pre_cts.tcl
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/scripts/lane_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Hold is repaired to 10 ps, because flat timing of the whole core reads hold
 # inside a lane a few picoseconds worse than the lane alone.
 export HOLD_SLACK_MARGIN = 10
+
+# FINAL
+# The SRAM model has no layout, so the merged GDS holds it as an empty cell.
+export GDS_ALLOW_EMPTY = fakeram_256x64

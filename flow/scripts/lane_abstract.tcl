@@ -15,9 +15,15 @@ if {$stage ne "3_place"} {
 }
 read_sdc $::env(LANE_VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
+}
+
+# The final lane is timed on the parasitics that its export extracted.
+if {$stage eq "6_final"} {
+  read_spef $::env(LANE_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 set corner $::env(CORNERS)

@@ -1,7 +1,9 @@
-# PLACED LANE
+# PLACED OR FINAL LANE
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-set out $::env(LANE_PLACED)
+set stage $::env(LANE_EXPORT_STAGE)
+set routed [expr {$stage ne "3_place"}]
+load_design $stage.odb $stage.sdc
+set out $::env(LANE_EXPORT)
 set block [ord::get_db_block]
 
 # SUPPLIES
@@ -32,13 +34,27 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# PARASITICS
+# The routed lane is timed on extracted parasitics, read for each corner on
+# its own; one read for all corners leaves the fast corner's hold a few
+# picoseconds off.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/dsc_lane.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $out/dsc_lane.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS
 # check_setup lists unconstrained endpoints, unclocked registers and ports
 # without a delay; the flow fails on any of them.
-estimate_parasitics -placement
 check_setup -verbose > $out/setup_check.txt
 
-# TIMING AT PLACEMENT
+# TIMING
 set report [open $out/timing.txt w]
 foreach scene [sta::scenes] {
   set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
@@ -52,7 +68,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.tx
 report_design_area > $out/area.txt
 
 # CELLS AND VT MIX
-# Taps are left out of the cell count; the SLVT share is of the rest.
+# Taps are left out of the cell count; the SLVT share is of the rest. Fill
+# and decap cells count nowhere, not even in the utilization.
 set counts {logic 0 slvt 0 flops 0 taps 0 macros 0}
 set cell_area 0.0
 set macro_area 0.0
@@ -64,6 +81,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     dict incr counts macros
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -89,15 +109,31 @@ puts $report [format "core_area_um2 %.1f" $core_area]
 puts $report [format "utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $report
 
-# VIEWS
-write_def $out/dsc_lane.def
-write_verilog -remove_cells {TAPCELL*} $out/dsc_lane.v
-
-# The equivalence check compares functional mode, against an RTL whose scan
-# outputs are tied low: a copy of the netlist leaves the scan outputs out.
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_out*} [$bterm getName]]} {
-    odb::dbBTerm_destroy $bterm
+# CLOCK TREE
+if {$routed} {
+  sta::redirect_file_begin $out/clock.txt
+  report_clock_skew -digits 1
+  report_clock_skew -hold -digits 1
+  foreach scene [sta::scenes] {
+    report_clock_latency -scenes $scene -digits 1
   }
+  sta::redirect_file_end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
 }
-write_verilog -remove_cells {TAPCELL*} $out/dsc_lane_functional.v
+
+# VIEWS
+# The final lane's DEF and netlist come from the flow's final step, which
+# also streams the GDS from that DEF.
+if {!$routed} {
+  write_def $out/dsc_lane.def
+  write_verilog -remove_cells {TAPCELL*} $out/dsc_lane.v
+
+  # The equivalence check compares functional mode, against an RTL whose scan
+  # outputs are tied low: a copy of the netlist leaves the scan outputs out.
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  write_verilog -remove_cells {TAPCELL*} $out/dsc_lane_functional.v
+}

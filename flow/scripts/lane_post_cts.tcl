@@ -1,8 +1,18 @@
 # SRAM CLOCK PINS
-# Each SRAM takes the clock from the leaf net of the register tree whose
-# flop stands closest to the SRAM's clock pin. Only leaves that reach clk
-# through buffers (no clock gate) qualify.
+# Each SRAM takes the clock from a buffer of its own at its clock pin, on
+# the net that drives the leaf buffer nearest the pin, so it is clocked at
+# the depth of the register leaves. A clock pin of 25 fF hung on a leaf net
+# itself slowed that leaf's edges past the sign-off slew limit and made its
+# registers late. Only leaves that reach clk through buffers (no clock gate)
+# qualify.
 set block [ord::get_db_block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# The clock pins sit at the north edge, whose row has a ground rail without
+# vias (the grid drops them at the die edge), so the buffers stand five rows
+# lower. In the top row one of them read 0.74% of ground drop.
+set sram_buffer_drop [expr {int(1.35 * [$block getDbUnitsPerMicron])}]
+
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -37,6 +47,7 @@ foreach inst [$block getInsts] {
     lappend leaves [list $x $y $net]
   }
 }
+set index 0
 foreach entry $::lane_sram_clocks {
   lassign $entry sram root_name
   set pin [$sram findITerm clk]
@@ -54,9 +65,20 @@ foreach entry $::lane_sram_clocks {
   if {$best eq ""} {
     utl::error FLW 161 "no register tree leaf for [$sram getName]"
   }
-  $pin connect $best
-  utl::info FLW 162 "[$sram getName] clocked from [$best getName]"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set sram_clock [odb::dbNet_create $block "sram_clock_$index"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_clock
+  $pin connect $sram_clock
+  $buffer setLocation $pin_x [expr {$pin_y - $sram_buffer_drop}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 162 "[$sram getName] clocked from [$parent getName], beside [$leaf_buffer getName]"
+  incr index
 }
+global_connect
+detailed_placement
 
 # SCAN CHAINS
 # The chains are stitched again by leaf clock net, so that neighbours share
