@@ -4,12 +4,14 @@ CORE_RTL = $(sort $(wildcard rtl/*/*_pkg.sv)) \
   $(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(LANE_RTL) $(wildcard rtl/spine/*.sv)))
 CORE_FUNC_SDC = constraints/dsc_core_func.sdc
 CORE_SHIFT_SDC = constraints/dsc_core_shift.sdc
+CORE_FLOW_SDC = constraints/dsc_core_flow.sdc
 
 # LANE ABSTRACT
 CORE_LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 CORE_LANE_LEF = $(CURDIR)/$(CORE_LANE_ABSTRACT)/dsc_lane.lef
 CORE_LANE_LIB_SLOW = $(CURDIR)/$(CORE_LANE_ABSTRACT)/dsc_lane_slow.lib
 CORE_LANE_LIB_FAST = $(CURDIR)/$(CORE_LANE_ABSTRACT)/dsc_lane_fast.lib
+CORE_LANE_GDS = $(CURDIR)/$(LANE_BUILD)/final/dsc_lane.gds
 
 # OUTLINE
 # Two lanes and the spine across, two lanes and the channel up, inside a margin for the pins. The lane size
@@ -50,26 +52,36 @@ CORE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(CORE_DONT_USE)' CORE_NETLIST=$(CORE_NETLIST) \
   CORE_LANE_LEF=$(CORE_LANE_LEF) CORE_LANE_LIB_SLOW=$(CORE_LANE_LIB_SLOW) CORE_LANE_LIB_FAST=$(CORE_LANE_LIB_FAST) \
+  CORE_LANE_GDS=$(CORE_LANE_GDS) \
   CORE_DIE_AREA='$(CORE_DIE_AREA)' CORE_CORE_AREA='$(CORE_CORE_AREA)'
 
 # STAGE KEYS
 CORE_LANE_VIEWS = $(CORE_LANE_LEF) $(CORE_LANE_LIB_SLOW) $(CORE_LANE_LIB_FAST)
 CORE_KEY_SYNTH := $(call stage_key,core-synth,$(CORE_RTL) $(CORE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
   $(wildcard $(CORE_LANE_VIEWS)),$(CORE_DONT_USE) $(CORE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(CORE_MACRO_LIBS))
-CORE_KEY_FLOORPLAN := $(call stage_key,$(CORE_KEY_SYNTH),$(CORE_CONFIG) flow/dsc_core.mk flow/dsc_core/pixel_pins.txt \
-  flow/scripts/core_floorplan.tcl flow/scripts/core_macros.tcl flow/scripts/core_pins.tcl flow/scripts/core_pdn.tcl,$(CORE_DIE_AREA))
-CORE_KEY_PLACE := $(call stage_key,$(CORE_KEY_FLOORPLAN),flow/scripts/core_place.tcl flow/scripts/core_report.tcl,)
+CORE_KEY_FLOORPLAN := $(call stage_key,$(CORE_KEY_SYNTH),$(CORE_CONFIG) $(CORE_FLOW_SDC) flow/dsc_core/pixel_pins.txt \
+  flow/scripts/core_floorplan.tcl flow/scripts/core_scan_swap.tcl flow/scripts/core_macros.tcl flow/scripts/core_pins.tcl \
+  flow/scripts/core_pdn.tcl,$(CORE_DIE_AREA))
+CORE_KEY_PLACE := $(call stage_key,$(CORE_KEY_FLOORPLAN),flow/scripts/core_place.tcl flow/scripts/core_scan_stitch.tcl \
+  flow/scripts/core_report.tcl,)
 
 CORE_STAMP_SYNTH = $(CORE_STAMPS)/synth.$(CORE_KEY_SYNTH)
 CORE_STAMP_FLOORPLAN = $(CORE_STAMPS)/floorplan.$(CORE_KEY_FLOORPLAN)
 CORE_STAMP_PLACE = $(CORE_STAMPS)/place.$(CORE_KEY_PLACE)
 
+# A stage that runs clears its own stamps and those of every later stage.
+CORE_STAGES = synth floorplan place cts route final
+
 define core_stage_begin
 	@mkdir -p $(CORE_STAMPS)
-	@rm -f $(CORE_STAMPS)/$(1).*
+	@later=0; for stage in $(CORE_STAGES); do \
+	  if [ $$stage = $(1) ]; then later=1; fi; \
+	  if [ $$later = 1 ]; then rm -f $(CORE_STAMPS)/$$stage.*; fi; \
+	done
 endef
 
-.PHONY: core-synth core-floorplan core-place core-picture core-check core-pin-order core-congestion core-sources core-early core-clean
+.PHONY: core-synth core-floorplan core-place core-cts core-route core-final core-picture core-check core-pin-order \
+  core-congestion core-sources core-early core-flat-timing core-clean
 
 # LANE VIEWS
 $(CURDIR)/$(LANE_BUILD)/abstract/%:
@@ -95,10 +107,9 @@ core-floorplan: $(CORE_STAMP_FLOORPLAN)
 
 $(CORE_STAMP_FLOORPLAN): | $(CORE_STAMP_SYNTH)
 	$(call core_stage_begin,floorplan)
-	$(call core_stage_begin,place)
 	rm -rf $(CORE_WORK) && mkdir -p $(CORE_RESULTS)
 	cp $(CORE_NETLIST) $(CORE_RESULTS)/1_2_yosys.v
-	cp $(CORE_FUNC_SDC) $(CORE_RESULTS)/1_2_yosys.sdc
+	cp $(CORE_FLOW_SDC) $(CORE_RESULTS)/1_2_yosys.sdc
 	$(CORE_FLOW) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
@@ -121,6 +132,93 @@ $(CORE_STAMP_PLACE): | $(CORE_STAMP_FLOORPLAN)
 	  > $(CORE_PLACED)/timing.txt 2>&1 || { tail -30 $(CORE_PLACED)/timing.txt; exit 1; }
 	grep -E '^(worst slack|tns|cells)' $(CORE_PLACED)/timing.txt
 	touch $@
+
+# CLOCK TREE
+# The same buffers as the lane's tree. The skew bound keeps the port registers near the mean arrival.
+CORE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+CORE_CLOCK_SKEW ?= 30
+CORE_TREE_FLOW = $(CORE_FLOW) CTS_ARGS='$(call pnr_cts_args,$(CORE_CLOCK_BUFFERS),$(CORE_CLOCK_SKEW))'
+
+CORE_KEY_CTS := $(call stage_key,$(CORE_KEY_PLACE),flow/scripts/core_pre_cts.tcl flow/scripts/core_post_cts.tcl,$(CORE_CLOCK_BUFFERS) \
+  $(CORE_CLOCK_SKEW) $(call pnr_cts_args,,))
+CORE_STAMP_CTS = $(CORE_STAMPS)/cts.$(CORE_KEY_CTS)
+
+core-cts: $(CORE_STAMP_CTS)
+
+$(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
+	$(call core_stage_begin,cts)
+	$(CORE_TREE_FLOW) do-4_1_cts do-4_cts
+	touch $@
+
+# ROUTING
+# Global route with repair, detailed route with antenna repair, then fill cells in every row.
+CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),,)
+CORE_STAMP_ROUTE = $(CORE_STAMPS)/route.$(CORE_KEY_ROUTE)
+
+core-route: $(CORE_STAMP_ROUTE)
+
+$(CORE_STAMP_ROUTE): | $(CORE_STAMP_CTS)
+	$(call core_stage_begin,route)
+	$(CORE_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL TOP
+# The final database, DEF, netlist, merged GDS and extracted parasitics go to build/dsc_core/final, where
+# sign-off reads them, with timing at both corners and the clock tree's skew and latency. The scan shift
+# check reads the final netlist from the placement folder.
+CORE_FINAL = $(CORE_BUILD)/final
+CORE_KEY_FINAL := $(call stage_key,$(CORE_KEY_ROUTE),flow/scripts/core_export.tcl,)
+CORE_STAMP_FINAL = $(CORE_STAMPS)/final.$(CORE_KEY_FINAL)
+
+$(CORE_STAMP_FINAL): | $(CORE_STAMP_ROUTE)
+	$(call core_stage_begin,final)
+	$(CORE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -rf $(CORE_FINAL) && mkdir -p $(CORE_FINAL)
+	for view in odb def v gds sdc; do cp $(CORE_RESULTS)/6_final.$$view $(CORE_FINAL)/dsc_core.$$view; done
+	CORE_EXPORT=$(CURDIR)/$(CORE_FINAL) $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_export.tcl \
+	  > $(CORE_FINAL)/export.log 2>&1 || { tail -30 $(CORE_FINAL)/export.log; exit 1; }
+	mkdir -p $(CORE_PLACED) && cp $(CORE_FINAL)/dsc_core.v $(CORE_PLACED)/dsc_core.v
+	cat $(CORE_FINAL)/timing.txt
+	touch $@
+
+$(CORE_PICTURES)/final.png: $(CORE_STAMP_FINAL) flow/scripts/core_image.tcl
+	mkdir -p $(CORE_PICTURES)
+	LAYOUT_LEFS='$(CORE_LEFS)' LAYOUT_DEF=$(CORE_FINAL)/dsc_core.def LAYOUT_PNG=$(CURDIR)/$@ \
+	  $(LANE_IMAGE_RUN) flow/scripts/core_image.tcl > $(CORE_PICTURES)/final.log 2>&1 \
+	  || { tail -20 $(CORE_PICTURES)/final.log; exit 1; }
+	test -s $@
+
+core-final: $(CORE_STAMP_FINAL) $(CORE_PICTURES)/final.png
+	@$(call pnr_log_check,$(CORE_LOGS)/[456]_*.log $(CORE_FINAL)/export.log) \
+	  || { echo 'core-final: a constraint matched nothing, or a step failed'; exit 1; }
+	@test -s $(CORE_FINAL)/dsc_core.gds || { echo 'core-final: no merged GDS'; exit 1; }
+	@test -f $(CORE_FINAL)/untimed.txt && ! grep -H . $(CORE_FINAL)/untimed.txt \
+	  || { echo 'core-final: the constraints leave paths or ports untimed'; exit 1; }
+
+# FLAT TIMING
+# Both levels' final netlists, the lane's under each lane instance, on sign-off's extracted parasitics, in
+# both modes at both corners, one session each. Any negative slack, missing file, unannotated net or
+# unconstrained endpoint fails it.
+FLAT_BUILD = $(CORE_BUILD)/flat
+FLAT_LANE_RUN ?= build/signoff/dsc_lane
+FLAT_CORE_RUN ?= build/signoff/dsc_core
+FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final/dsc_lane.v
+FLAT_CORE_NETLIST ?= $(CORE_FINAL)/dsc_core.v
+ASAP7_FF_LIBS = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
+FLAT_SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+flat_libs = $(if $(filter slow,$(1)),$(ASAP7_SS_LIBS),$(ASAP7_FF_LIBS)) $(FLAT_SRAM_LIBS)
+
+core-flat-timing:
+	rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  rc=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  libs=$$(if [ $$corner = slow ]; then echo '$(call flat_libs,slow)'; else echo '$(call flat_libs,fast)'; fi); \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/dsc_core_$$mode.sdc FLAT_LIBS="$$libs" \
+	  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  FLAT_CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/$$rc.spef FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/$$rc.spef \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h -E '^FLAT TIMING' $(FLAT_BUILD)/$${mode}_$$corner.log || { tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
 
 # PICTURE
 # The same picture tool as the lane's.
@@ -153,11 +251,14 @@ core-congestion: $(CORE_STAMP_PLACE)
 	grep -E 'GRT-(0096|9010|9011)|^Total' $(CORE_PLACED)/congestion.log
 
 # BUMP SOURCES
-# Feed points for the static IR analysis: every M9 strap under each bump of the assumed array.
+# Feed points for the static IR analysis: every M9 strap under each bump of the assumed array. The result is
+# committed as signoff/dsc_core.sources.toml, which the sign-off configuration includes.
 core-sources: $(CORE_STAMP_PLACE)
 	LAYOUT_ODB=$(CORE_RESULTS)/3_place.odb SOURCES_TOML=$(CURDIR)/$(CORE_PLACED)/power_sources.toml \
 	  $(PNR_RUN) flow/scripts/core_sources.tcl > $(CORE_PLACED)/sources.log 2>&1 || { tail -20 $(CORE_PLACED)/sources.log; exit 1; }
 	tail -3 $(CORE_PLACED)/sources.log
+	{ echo '# Generated by make core-sources from the placed top; edit the bump array in flow/scripts/core_sources.tcl.'; \
+	  cat $(CORE_PLACED)/power_sources.toml; } > signoff/dsc_core.sources.toml
 
 # EARLY SIGN-OFF
 core-early: $(CORE_STAMP_SYNTH)

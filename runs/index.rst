@@ -90,7 +90,7 @@ overflow, or the placer's density overflow where no routing ran.
      - n/a
      - n/a
    * - :doc:`bench-2`
-     - working tree of 12-23 02:15
+     - 7a99b43
      - RTL testbench, 12 runs, mutants and coverage at both levels
      - n/a
      - n/a
@@ -106,4 +106,4 @@ overflow, or the placer's density overflow where no routing ran.
      - +5.1 (+4.4 flat)
      - 235 (global route)
      - 0
-     - 82,270
+     - 70,460

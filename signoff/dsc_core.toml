@@ -1,8 +1,10 @@
-include = "signoff/dsc_core.limits.toml"
+include = ["signoff/dsc_core.limits.toml", "signoff/dsc_core.sources.toml"]
 design = "designs/dsc_core.json"
 
 [files]
 synth = "build/dsc_core/synth/dsc_core.v"
+def = "build/dsc_core/final/dsc_core.def"
+gds = "build/dsc_core/final/dsc_core.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +27,8 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "dsc_lane"
 lef = "build/dsc_lane/abstract/dsc_lane.lef"
 lib = { slow = "build/dsc_lane/abstract/dsc_lane_slow.lib", typical = "build/dsc_lane/abstract/dsc_lane_typ.lib", fast = "build/dsc_lane/abstract/dsc_lane_fast.lib" }
+gds = "build/dsc_lane/final/dsc_lane.gds"
+report = "build/signoff_runs/lane_full5/report.json"
 
 # PORT BUDGETS
 # The specification gives the scan ports a budget only in shift. In func they
@@ -36,6 +40,20 @@ input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# TIED OUTPUTS
+# Every burst is an aligned line of four 128-bit beats with all bytes written, so the burst type, length and
+# size, the write strobes and the address bits below the line are constant.
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arlen", "axi_arsize", "axi_awburst", "axi_awlen", "axi_awsize", "axi_wstrb", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "bursts are aligned 64-byte lines of four full beats, so these fields never change"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every burst is four beats, and the manager counts them itself"
 
 # CROSSINGS
 [[crossing]]

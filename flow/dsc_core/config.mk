@@ -1,5 +1,5 @@
 CORE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CORE_SCRIPTS = $(CORE_ROOT)/flow/scripts
+export CORE_SCRIPTS = $(CORE_ROOT)/flow/scripts
 
 # DESIGN
 export DESIGN_NAME = dsc_core
@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = dsc_core
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(CORE_NETLIST)
 export VERILOG_FILES = $(CORE_NETLIST)
-export SDC_FILE = $(CORE_ROOT)/constraints/dsc_core_func.sdc
+export SDC_FILE = $(CORE_ROOT)/constraints/dsc_core_flow.sdc
 
 # LIBRARIES
 # The lane is a hardened macro with one view a corner. The sequencer store has a typical view only,
@@ -39,15 +39,35 @@ export PIXEL_PIN_ORDER = $(CORE_ROOT)/flow/dsc_core/pixel_pins.txt
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(CORE_SCRIPTS)/core_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CORE_SCRIPTS)/core_scan_stitch.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# The tree balances the lanes' clock pins by the insertion delay of their views, so the spine's registers
+# beside each lane are clocked with the lane's own port registers. Timing repair after the tree runs in the
+# POST_CTS hook, once the constraints have been read again against the built tree.
+export CORE_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(CORE_SCRIPTS)/core_pre_cts.tcl
+export POST_CTS_TCL = $(CORE_SCRIPTS)/core_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired to 10 ps, as in the lane, because flat timing reads hold a few picoseconds worse.
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING LAYERS
+# Signals and the clock stay on M7 and below. M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# FINAL
+# The lanes' GDS comes from the final lane. Neither SRAM model has a layout, so both stay empty cells.
+export ADDITIONAL_GDS = $(CORE_LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(CORE_SCRIPTS)/core_power_rc.tcl

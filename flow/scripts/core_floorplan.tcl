@@ -18,3 +18,6 @@ if {$spine < 40.0 || $spine > 48.0} {
 if {$channel < 10.0 || $channel > 12.0} {
   utl::error FLW 902 [format "Channel of %.3f um lies outside 10 to 12 um" $channel]
 }
+
+# SCAN FLOPS
+source $::env(CORE_SCRIPTS)/core_scan_swap.tcl

@@ -2,8 +2,19 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # The flow's own port buffering is off, because it comes after this hook and its buffers could not join the
-# pixel fences.
+# pixel fences. Later setup repair removed the buffers of the AXI4 handshake inputs, which feed logic before
+# their registers, so every port buffer is kept by dont_touch. Repair still buffers the nets behind them.
 buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 set core [$block getCoreArea]
 set core_llx [ord::dbu_to_microns [$core xMin]]
@@ -160,8 +171,10 @@ foreach lane $lanes {
 # PIXEL PIPELINE
 # The three stages of the pixel-tile bus sit in the channel rows at its west mouth, in the spine and at its
 # east mouth. All 258 bits cross the channel at each fence's edge, so the fences are filled to only 35% to
-# leave the wires tracks between the cells' pins. The mouth fences take the port buffers too, which would
-# otherwise pile up at the fence's inner edge and double the wiring across it.
+# leave the wires tracks between the cells' pins. The west fence is filled to 20%, because its input
+# registers need four or five hold buffers a bit at the fast corner and these must stand beside them. The
+# mouth fences take the port buffers too, which would otherwise pile up at the fence's inner edge and double
+# the wiring across it.
 set channel_lo 1e9
 set channel_hi -1e9
 foreach lane $lanes {
@@ -176,7 +189,7 @@ foreach lane $lanes {
   }
 }
 lassign [rows_within $core_llx $channel_lo $core_urx $channel_hi] row_west row_lo row_east row_hi
-set pixel_density 0.35
+set pixel_density {u_pix_west 0.20 u_pix_spine 0.35 u_pix_east 0.35}
 set port_buffers [dict create u_pix_west {} u_pix_spine {} u_pix_east {}]
 foreach bterm [$block getBTerms] {
   switch -glob [$bterm getName] {
@@ -193,7 +206,7 @@ foreach stage {u_pix_west u_pix_spine u_pix_east} {
   if {![llength $members]} {
     utl::error FLW 922 "No cells under $stage"
   }
-  set length [expr {[cell_area $members] / $pixel_density / ($row_hi - $row_lo)}]
+  set length [expr {[cell_area $members] / [dict get $pixel_density $stage] / ($row_hi - $row_lo)}]
   switch $stage {
     u_pix_west  { set llx $row_west }
     u_pix_spine { set llx [expr {$spine_center - $length / 2.0}] }
