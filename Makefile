@@ -32,7 +32,19 @@ readme-picture: core-picture
 	mkdir -p doc/images
 	convert $(CORE_PICTURES)/dsc_core_placed.png -resize 860x doc/images/dsc_core.png
 
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: the lane to GDS and its views, the lane's whole run,
+# the top on those views, the top's whole run, then the project's own checks.
+# Outside continuous integration; one whole run at a time.
+signoff:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-final LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-flat-timing checks checks-scan-core checks-ir fabric-latency LANE_ABSTRACT_STAGE=6_final
+
 # CONTINUOUS INTEGRATION
 ci: function-lane function-core fabric-latency lane-ci core-early
 
-.PHONY: function-lane function-core fabric-latency model readme-picture ci
+.PHONY: function-lane function-core fabric-latency model readme-picture signoff ci

@@ -28,7 +28,6 @@ name = "dsc_lane"
 lef = "build/dsc_lane/abstract/dsc_lane.lef"
 lib = { slow = "build/dsc_lane/abstract/dsc_lane_slow.lib", typical = "build/dsc_lane/abstract/dsc_lane_typ.lib", fast = "build/dsc_lane/abstract/dsc_lane_fast.lib" }
 gds = "build/dsc_lane/final/dsc_lane.gds"
-report = "build/signoff_runs/lane_full5/report.json"
 
 # PORT BUDGETS
 # The specification gives the scan ports a budget only in shift. In func they
