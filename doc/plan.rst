@@ -293,6 +293,10 @@ case.
 Open points
 -----------
 
+- RTL freeze is not declared, so the lane and die outlines are not frozen yet. The lane routes at
+  51.0% against the 53% target on its 179.712 x 88.56 um die, and a 172.8 um wide die routed at 53.1%
+  in a trial (run lane-final-2).
+
 - A ring reset that ends inside a frame can leave a lone data word on the ring, which the next node
   would read as a header. The ring master and every node share the ring reset, so the whole ring is
   cleared together in normal use, but a node reset alone is not protected.
