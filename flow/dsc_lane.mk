@@ -13,7 +13,7 @@ LANE_FLOW_SDC = constraints/dsc_lane_flow.sdc
 # and south die edges. It reaches the north edge, where the SRAM row stands,
 # so that no thin strip of tracks above the SRAMs invites routes that it
 # cannot hold.
-LANE_WIDTH ?= 179.712
+LANE_WIDTH ?= 172.8
 LANE_HEIGHT ?= 88.56
 LANE_MARGIN = 1.08
 LANE_DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
@@ -66,7 +66,7 @@ LANE_KEY_SYNTH := $(call stage_key,synth,$(LANE_RTL) $(LANE_FUNC_SDC) $(TOOLS_DI
 LANE_KEY_FLOORPLAN := $(call stage_key,$(LANE_KEY_SYNTH),$(LANE_FLOW_SDC) $(LANE_CONFIG) flow/scripts/lane_pins.tcl flow/scripts/lane_scan_swap.tcl,$(LANE_DIE_AREA) $(LANE_CORE_AREA))
 LANE_KEY_MACROS := $(call stage_key,$(LANE_KEY_FLOORPLAN),flow/scripts/lane_macros.tcl flow/scripts/lane_regions.tcl,)
 LANE_KEY_GRID := $(call stage_key,$(LANE_KEY_MACROS),flow/scripts/lane_pdn.tcl,)
-LANE_KEY_PLACE := $(call stage_key,$(LANE_KEY_GRID),flow/scripts/lane_eco_reserve.tcl flow/scripts/lane_global_place_post.tcl flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_export.tcl,)
+LANE_KEY_PLACE := $(call stage_key,$(LANE_KEY_GRID),flow/scripts/lane_eco_reserve.tcl flow/scripts/lane_global_place_post.tcl flow/scripts/lane_port_buffers.tcl flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_export.tcl,)
 
 LANE_STAMP_SYNTH = $(LANE_STAMPS)/synth.$(LANE_KEY_SYNTH)
 LANE_STAMP_FLOORPLAN = $(LANE_STAMPS)/floorplan.$(LANE_KEY_FLOORPLAN)
@@ -159,7 +159,7 @@ LANE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 LANE_CLOCK_SKEW ?= 40
 LANE_TREE_FLOW = $(LANE_FLOW) CTS_ARGS='$(call pnr_cts_args,$(LANE_CLOCK_BUFFERS),$(LANE_CLOCK_SKEW))'
 
-LANE_KEY_CTS := $(call stage_key,$(LANE_KEY_PLACE),flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl flow/scripts/lane_scan_stitch.tcl,$(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW) $(call pnr_cts_args,,))
+LANE_KEY_CTS := $(call stage_key,$(LANE_KEY_PLACE),flow/scripts/lane_pre_cts.tcl flow/scripts/lane_post_cts.tcl flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_port_buffers.tcl,$(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW) $(call pnr_cts_args,,))
 LANE_STAMP_CTS = $(LANE_STAMPS)/cts.$(LANE_KEY_CTS)
 
 $(LANE_STAMP_CTS): | $(LANE_STAMP_PLACE)

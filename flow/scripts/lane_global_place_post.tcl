@@ -8,3 +8,6 @@ foreach blockage [$block getBlockages] {
 
 # SCAN CHAINS
 source $::env(LANE_FLOW_DIR)/scripts/lane_scan_stitch.tcl
+
+# PORT BUFFERS
+source $::env(LANE_FLOW_DIR)/scripts/lane_port_buffers.tcl

@@ -85,6 +85,11 @@ detailed_placement
 # a leaf and shift needs few hold buffers.
 source $::env(LANE_FLOW_DIR)/scripts/lane_scan_stitch.tcl
 
+# The stitch puts each scan_out buffer beside its chain's last flop, so the
+# port buffers move to their pins again, and the wire from the last flop is
+# repaired before timing repair.
+source $::env(LANE_FLOW_DIR)/scripts/lane_port_buffers.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again
@@ -92,6 +97,7 @@ source $::env(LANE_FLOW_DIR)/scripts/lane_scan_stitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FILE)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
