@@ -2,9 +2,12 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # The flow's own port buffering is off, because it comes after this hook and its buffers could not join the
-# pixel fences. Later setup repair removed the buffers of the AXI4 handshake inputs, which feed logic before
-# their registers, so every port buffer is kept by dont_touch. Repair still buffers the nets behind them.
-buffer_ports
+# pixel fences. This hook runs before the flow reads its list of cells not to use, so the buffer is named:
+# left to choose, buffer_ports took a small high-Vt buffer that the list bars, and the flow's removal of
+# buffers ahead of timing-driven placement then took every port buffer out, since the dont_touch below
+# matched only BUF* (the top's first whole run found four AXI4 handshake inputs feeding logic unbuffered).
+# Every port buffer is kept by dont_touch. Repair still buffers the nets behind them.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
