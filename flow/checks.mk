@@ -4,7 +4,6 @@ CHECK_BUILD = build/checks
 CHECK_FAULTS = $(CHECK_BUILD)/faults
 CHECK_LANE_NETLIST = $(LANE_PLACED)/dsc_lane.v
 CHECK_CORE_DEF = $(CORE_PLACED)/dsc_core.def
-CHECK_CORE_NETLIST = $(CORE_PLACED)/dsc_core.v
 CHECK_LANE_ROUTED = $(LANE_RESULTS)/5_2_route.odb
 CHECK_LANE_REPORT ?= build/signoff/dsc_lane/report.json
 CHECK_CORE_REPORT ?= build/signoff/dsc_core/report.json
@@ -20,9 +19,10 @@ checks-scan-lane: lane-place
 	python3 scripts/scan_shift.py $(CHECK_LANE_NETLIST) --top dsc_lane --chains 4 \
 	  --models rtl/macros/fakeram_256x64.sv --simulate '$(CHECK_GATE_SIM)' --build $(CHECK_BUILD)/scan_lane
 
-# The top's netlist with the lane netlist below it, once the top has its chains.
-checks-scan-core: core-place lane-place
-	python3 scripts/scan_shift.py $(CHECK_CORE_NETLIST) $(CHECK_LANE_NETLIST) --top dsc_core --chains 20 \
+# The final top netlist with the final lane netlist below it: the lane's chains are stitched again after its
+# clock tree, so the placed lane netlist holds other chains than the lane's layout.
+checks-scan-core: core-final lane-final
+	python3 scripts/scan_shift.py $(CORE_FINAL)/dsc_core.v $(LANE_FINAL)/dsc_lane.v --top dsc_core --chains 20 \
 	  --models rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_128x64.sv --simulate '$(CHECK_GATE_SIM)' \
 	  --build $(CHECK_BUILD)/scan_core
 

@@ -81,7 +81,7 @@ define core_stage_begin
 endef
 
 .PHONY: core-synth core-floorplan core-place core-cts core-route core-final core-picture core-check core-pin-order \
-  core-congestion core-sources core-early core-flat-timing core-clean
+  core-congestion core-sources core-early core-flat-timing core-flat-timing-fault core-clean
 
 # LANE VIEWS
 $(CURDIR)/$(LANE_BUILD)/abstract/%:
@@ -217,8 +217,20 @@ core-flat-timing:
 	  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/$$rc.spef FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/$$rc.spef \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h -E '^FLAT TIMING' $(FLAT_BUILD)/$${mode}_$$corner.log || { tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; }; \
+	  grep -h -E '^FLAT (TIMING|CLOCK)' $(FLAT_BUILD)/$${mode}_$$corner.log || { tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
+
+# The same script on one corner with a port-register limit of 1 ps, which it must fail.
+core-flat-timing-fault:
+	mkdir -p $(FLAT_BUILD)
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(CORE_FUNC_SDC) FLAT_LIBS='$(call flat_libs,slow)' FLAT_PORT_SKEW_LIMIT=1 \
+	  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  FLAT_CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/SS.spef FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/SS.spef \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/fault.log 2>&1; then \
+	  grep -h '^FLAT' $(FLAT_BUILD)/fault.log; echo 'core-flat-timing-fault: a 1 ps limit passed'; exit 1; \
+	elif ! grep -q 'FLAT TIMING FAIL func slow: a port register of the lane boundary' $(FLAT_BUILD)/fault.log; then \
+	  tail -5 $(FLAT_BUILD)/fault.log; echo 'core-flat-timing-fault: failed, but not on the port registers'; exit 1; \
+	else grep -h '^FLAT TIMING FAIL' $(FLAT_BUILD)/fault.log; echo 'core-flat-timing-fault: failed, as it must'; fi
 
 # PICTURE
 # The same picture tool as the lane's.

@@ -126,4 +126,69 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 if {$setup < 0 || $hold < 0} {
   fail "negative slack"
 }
+
+# CLOCK ACROSS BOTH LEVELS
+# Sign-off counts one level's registers only. Here every flop of clk in both levels gives its clock
+# arrival (late, rising): insertion and skew over all of them, and the port registers of the lane
+# boundary on both sides (the lanes' registers behind their pins and the spine's registers that face
+# them) against the mean arrival of all. The limit is the stricter of the specification's two, 5% of
+# the period and 30 ps. FLAT_PORT_SKEW_LIMIT (ps) overrides it, which the project's bad-input case uses.
+set port_skew_limit [expr {[info exists ::env(FLAT_PORT_SKEW_LIMIT)] ? $::env(FLAT_PORT_SKEW_LIMIT) : 30.0}]
+set clock [get_clocks clk]
+set arrival [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} continue
+  if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] clk] < 0} continue
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  dict set arrival [get_full_name $cell] $value
+}
+if {[dict size $arrival] < 1000} {
+  fail "only [dict size $arrival] flops of clk found"
+}
+set values [dict values $arrival]
+set latest [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$values]
+set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+
+# Port registers of the lane boundary: through the pins of each lane, except the clock, the scan
+# chains and scan enable, the first register on either side.
+set boundary [dict create]
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    if {[string match "$lane/clk" [get_full_name $pin]] || [regexp {/(scan_|test_mode)} [get_full_name $pin]]} continue
+    set found [concat [get_fanin -to $pin -startpoints_only -flat -only_cells] \
+      [get_fanout -from $pin -endpoints_only -flat -only_cells]]
+    foreach cell $found {
+      set full [get_full_name $cell]
+      if {[dict exists $arrival $full]} {
+        dict set boundary $full [dict get $arrival $full]
+      }
+    }
+  }
+}
+if {[dict size $boundary] < 100} {
+  fail "only [dict size $boundary] port registers found at the lane boundary"
+}
+set worst_name ""
+set worst 0.0
+dict for {name value} $boundary {
+  if {abs($value - $mean) > $worst} {
+    set worst [expr {abs($value - $mean)}]
+    set worst_name $name
+  }
+}
+set boundary_values [dict values $boundary]
+puts [format "FLAT CLOCK %-5s %-4s clk flops %d: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+  $mode $corner [llength $values] $earliest $latest $mean [expr {$latest - $earliest}]]
+puts [format "FLAT CLOCK %-5s %-4s lane boundary: %d port registers, %.1f to %.1f ps, at most %.1f ps from the mean (%s), limit %.1f ps" \
+  $mode $corner [dict size $boundary] [tcl::mathfunc::min {*}$boundary_values] [tcl::mathfunc::max {*}$boundary_values] \
+  $worst $worst_name $port_skew_limit]
+if {$worst > $port_skew_limit} {
+  fail [format "a port register of the lane boundary is clocked %.1f ps from the mean, over %.1f ps" $worst $port_skew_limit]
+}
 puts "FLAT TIMING PASS $mode $corner"

@@ -120,7 +120,7 @@ class Design:
                 flops.append(path + instance.name)
                 inversions += pin == "QN"
                 net = (instance.pins.get("SI") or [None])[0]
-            elif name.startswith("INV"):
+            elif name.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = (instance.pins.get("A") or [None])[0]
             elif name.startswith(("BUF", "HB")):
