@@ -7,12 +7,12 @@ CHECK_CORE_DEF = $(CORE_PLACED)/dsc_core.def
 CHECK_LANE_ROUTED = $(LANE_RESULTS)/5_2_route.odb
 CHECK_LANE_REPORT ?= build/signoff/dsc_lane/report.json
 CHECK_CORE_REPORT ?= build/signoff/dsc_core/report.json
-LANE_UTIL_TOLERANCE ?=
+LANE_UTIL_TOLERANCE ?= 0.5
 
 .PHONY: checks checks-scan-lane checks-scan-core checks-reset checks-slvt checks-utilization checks-pixel-channel \
-  checks-ir checks-faults
+  checks-ir checks-read-grant checks-faults
 
-checks: checks-scan-lane checks-reset checks-slvt checks-utilization checks-pixel-channel
+checks: checks-scan-lane checks-reset checks-slvt checks-utilization checks-pixel-channel checks-read-grant
 
 # SCAN SHIFT
 checks-scan-lane: lane-place
@@ -35,7 +35,8 @@ checks-slvt: lane-place core-place
 	python3 scripts/slvt_share.py --lane $(CHECK_LANE_NETLIST) --top $(CHECK_CORE_DEF) --liberty $(ASAP7_SS_LIBS)
 
 # LANE UTILIZATION
-# Reported against the 53% target; LANE_UTIL_TOLERANCE (points) makes it a pass or fail.
+# Against the 53% target, within LANE_UTIL_TOLERANCE points since the outline was frozen; an empty
+# tolerance only reports.
 checks-utilization: lane-route
 	@mkdir -p $(CHECK_BUILD)
 	LAYOUT_ODB=$(CHECK_LANE_ROUTED) UTIL_TOLERANCE=$(LANE_UTIL_TOLERANCE) \
@@ -47,6 +48,18 @@ checks-utilization: lane-route
 # Channel widths and the bit order of the bus on both edges. The committed pin order is checked by core-pin-order.
 checks-pixel-channel: core-place
 	python3 scripts/pixel_channel.py $(CHECK_CORE_DEF) $(CORE_LANE_LEF)
+
+# READ-GRANT SLACK
+# The final lane at SS on the lane sign-off run's parasitics, against the 100 ps kept for the late change.
+CHECK_LANE_SPEF ?= build/signoff/dsc_lane/parasitics/SS.spef
+CHECK_READ_GRANT = env RG_NETLIST=$(LANE_FINAL)/dsc_lane.v RG_SPEF=$(CHECK_LANE_SPEF) RG_SDC=$(LANE_FUNC_SDC) \
+  RG_LIBS='$(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)'
+
+checks-read-grant:
+	@mkdir -p $(CHECK_BUILD)
+	$(CHECK_READ_GRANT) $(CHECK_LAYOUT_RUN) scripts/read_grant_slack.tcl > $(CHECK_BUILD)/read_grant.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|READ GRANT)' $(CHECK_BUILD)/read_grant.log; \
+	  test $$status -eq 0 && grep -q '^READ GRANT PASS' $(CHECK_BUILD)/read_grant.log
 
 # IR SUM
 checks-ir:
@@ -84,7 +97,7 @@ checks-faults: lane-place core-place lane-route
 	$(call expect_failure,slvt,python3 scripts/slvt_share.py --lane $(CHECK_FAULTS)/dsc_lane_slvt.v --top $(CHECK_CORE_DEF) \
 	  --liberty $(ASAP7_SS_LIBS),FIGURE slvt_share_pct)
 
-	$(call expect_failure,utilization,env LAYOUT_ODB=$(CHECK_LANE_ROUTED) UTIL_TOLERANCE=0.5 $(CHECK_LAYOUT_RUN) \
+	$(call expect_failure,utilization,env LAYOUT_ODB=$(CHECK_LANE_ROUTED) UTIL_TARGET=60 UTIL_TOLERANCE=0.5 $(CHECK_LAYOUT_RUN) \
 	  scripts/lane_utilization.tcl,more than 0.5 points)
 	$(call expect_failure,utilization_missing,env LAYOUT_ODB=$(CHECK_FAULTS)/none.odb $(CHECK_LAYOUT_RUN) \
 	  scripts/lane_utilization.tcl,names no file)
@@ -95,6 +108,10 @@ checks-faults: lane-place core-place lane-route
 	$(call expect_failure,pixel_order,python3 scripts/pixel_channel.py $(CHECK_FAULTS)/dsc_core_swapped.def $(CORE_LANE_LEF),bit order differs)
 	awk '$$2 == "u_lane0" && $$3 == "dsc_lane" { $$8 += 1000 } { print }' $(CHECK_CORE_DEF) > $(CHECK_FAULTS)/dsc_core_wide.def
 	$(call expect_failure,channel_width,python3 scripts/pixel_channel.py $(CHECK_FAULTS)/dsc_core_wide.def $(CORE_LANE_LEF),too wide)
+
+	$(call expect_failure,read_grant,$(CHECK_READ_GRANT) RG_LIMIT=1000 $(CHECK_LAYOUT_RUN) scripts/read_grant_slack.tcl,kept for the late change)
+	$(call expect_failure,read_grant_missing,$(CHECK_READ_GRANT) RG_NETLIST=$(CHECK_FAULTS)/none.v $(CHECK_LAYOUT_RUN) \
+	  scripts/read_grant_slack.tcl,names no file)
 
 	printf '{"top": "dsc_core", "figures": {"ir_drop_pct": 2.9}}\n' > $(CHECK_FAULTS)/core_report.json
 	$(call expect_failure,ir_missing,python3 scripts/ir_sum.py --lane $(CHECK_FAULTS)/none.json --top $(CHECK_FAULTS)/core_report.json,no report)
