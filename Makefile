@@ -9,13 +9,13 @@ include flow/dsc_core.mk
 include flow/checks.mk
 
 # FUNCTION
-# Design, testbench and mutant checks of both levels; the lane is tested
-# where it stands in the top.
+# Design, testbench, coverage and mutant checks of both levels; the lane is
+# tested where it stands in the top. Coverage runs here since RTL freeze.
 function-lane:
-	signoff run signoff/dsc_lane.toml --only lock,design,bench,mutants --out build/ci/lane_function -j $(FLOW_THREADS)
+	signoff run signoff/dsc_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane_function -j $(FLOW_THREADS)
 
 function-core:
-	signoff run signoff/dsc_core.toml --only lock,design,bench,mutants --out build/ci/core_function -j $(FLOW_THREADS)
+	signoff run signoff/dsc_core.toml --only lock,design,bench,coverage,mutants --out build/ci/core_function -j $(FLOW_THREADS)
 
 fabric-latency:
 	python3 scripts/fabric_latency.py --threads $(FLOW_THREADS)
@@ -39,10 +39,11 @@ readme-picture: core-picture
 signoff:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=6_final
-	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane -j $(FLOW_THREADS)
-	$(MAKE) --no-print-directory core-final LANE_ABSTRACT_STAGE=6_final
-	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core -j $(FLOW_THREADS)
-	$(MAKE) --no-print-directory core-flat-timing checks checks-scan-core checks-ir fabric-latency LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane --record -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core --record -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency \
+	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
 
 # CONTINUOUS INTEGRATION
 ci: function-lane function-core fabric-latency lane-ci core-early

@@ -131,10 +131,14 @@ if {$setup < 0 || $hold < 0} {
 # Sign-off counts one level's registers only. Here every flop of clk in both levels gives its clock
 # arrival (late, rising): insertion and skew over all of them, and the port registers of the lane
 # boundary on both sides (the lanes' registers behind their pins and the spine's registers that face
-# them) against the mean arrival of all. The limit is the stricter of the specification's two, 5% of
-# the period and 30 ps. FLAT_PORT_SKEW_LIMIT (ps) overrides it, which the project's bad-input case uses.
-set port_skew_limit [expr {[info exists ::env(FLAT_PORT_SKEW_LIMIT)] ? $::env(FLAT_PORT_SKEW_LIMIT) : 30.0}]
+# them) against the mean arrival of all. The limit is the specification's for ASAP7, 5% of the period or
+# 30 ps, whichever is larger, as sign-off reads it at each level (55.55 ps at 1.111 ns).
+# FLAT_PORT_SKEW_LIMIT (ps) overrides it, which the project's bad-input case uses.
 set clock [get_clocks clk]
+set port_skew_limit [expr {max(0.05 * [get_property $clock period], 30.0)}]
+if {[info exists ::env(FLAT_PORT_SKEW_LIMIT)]} {
+  set port_skew_limit $::env(FLAT_PORT_SKEW_LIMIT)
+}
 set arrival [dict create]
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
