@@ -25,12 +25,14 @@ fabric-latency:
 model:
 	$(MAKE) -C model/protocol
 
-# README PICTURE
-# The placed top, drawn at 0.25 um a pixel and scaled to 860 pixels wide,
-# committed as doc/images/dsc_core.png.
-readme-picture: core-picture
+# README PICTURES
+# The placed top, drawn at 0.25 um a pixel, and the routed lane that
+# lane-final draws, each scaled to 860 pixels wide and committed as
+# doc/images/dsc_core.png and doc/images/dsc_lane.png.
+readme-picture: core-picture lane-final
 	mkdir -p doc/images
 	convert $(CORE_PICTURES)/dsc_core_placed.png -resize 860x doc/images/dsc_core.png
+	convert $(LANE_PICTURES)/final.png -resize 860x doc/images/dsc_lane.png
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the lane to GDS and its views, the lane's whole run,

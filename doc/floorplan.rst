@@ -52,6 +52,11 @@ we allow. If the routed, repaired lane stays there at RTL freeze, a core of 7,90
 (die 172.800 x 88.560 um) meets 53%; we keep the 15% allowance until then. The top grows from the
 plan's 372 x 186 um to about 2 x 179.7 + 44 = 403.4 um by 2 x 88.6 + 12 = 189.1 um.
 
+Frozen outline (RTL freeze). The whole routed lane on the 179.712 um die read 51.0% (run
+lane-final-2): cells grew 8% from the scan netlist to routing. The die is therefore narrowed to
+172.800 x 88.560 um (3,200 sites), core 170.640 x 87.480 um = 14,928 um2, and the routed lane reads
+53.0% (5,109 um2 of cells with taps, run lane-final-3). The top follows at 397.872 x 193.32 um.
+
 SRAM row
 ~~~~~~~~
 
@@ -142,8 +147,9 @@ range (40 to 48 um, 10 to 12 um).
 Outline
 ~~~~~~~
 
-Current lane outline: 179.712 x 88.56 um (3328 sites by 328 rows), from the lane abstract. The
-first estimate in the plan was 160 x 85 um, which gave a die of about 372 x 186 um.
+Frozen lane outline: 172.8 x 88.56 um (3,200 sites by 328 rows), from the lane abstract. The
+first estimate in the plan was 160 x 85 um, which gave a die of about 372 x 186 um, and the lane was
+179.712 um wide until RTL freeze, which gave 411.696 um across.
 
 .. list-table::
    :header-rows: 1
@@ -164,17 +170,17 @@ first estimate in the plan was 160 x 85 um, which gave a die of about 372 x 186 
      - 2.16 um
      - 8 rows; the north and south pins sit in it, and the grid straps stop at the core edge
    * - Core
-     - 403.488 x 189.0 um
-     - 2 x 179.712 + 44.064 across, 2 x 88.56 + 11.88 up
+     - 389.664 x 189.0 um
+     - 2 x 172.8 + 44.064 across, 2 x 88.56 + 11.88 up
    * - Die
-     - 411.696 x 193.32 um
-     - core plus margins; 2.13 times as wide as tall
+     - 397.872 x 193.32 um
+     - core plus margins; 2.06 times as wide as tall
 
 The lanes sit flush in the core's corners: ``u_lane0`` north-west R0, ``u_lane1`` south-west MX,
 ``u_lane2`` north-east MY, ``u_lane3`` south-east R180. Every lane then has its pins (east edge of the
 R0 drawing, M4) on the spine. The macro script moves a lane inwards by less than one M4 pitch (0.048 um)
 where its pins would miss the top's M4 tracks. With 88.56 um lanes the mirrored south lanes move up by
-0.024 um, so the channel is 11.832 um. Its mouths are at x = 4.104 and x = 407.592.
+0.024 um, so the channel is 11.832 um. Its mouths are at x = 4.104 and x = 393.768.
 
 Spine width
 ~~~~~~~~~~~

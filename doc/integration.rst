@@ -7,8 +7,7 @@ in :doc:`interface`, and the floorplan and grid in :doc:`floorplan`.
 Placement and pins
 ------------------
 
-- The core is a hard macro of 411.696 x 193.32 um (from the current lane outline, final at RTL
-  freeze).
+- The core is a hard macro of 397.872 x 193.32 um, frozen with the RTL (plan, section RTL freeze).
 - The AXI4, command and ring ports are on the north edge over about 92 um around the spine, on M5
   above the spine and M7 over the lanes. ``clk`` and ``rst_n`` are on the north edge too.
 - The pixel-tile bus enters on the west edge and leaves on the east edge at the height of the channel

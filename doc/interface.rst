@@ -3,7 +3,8 @@ Dihing-DSC interface
 
 This document gives everything that can be seen at the ports of ``dsc_core`` and of the stream lane
 ``dsc_lane``, and every register. It is written so that the design can be verified from it alone.
-The internal pipelines are in the plan (:doc:`plan`).
+The internal pipelines are in the plan (:doc:`plan`). The ports, registers and protocols here are
+frozen with the RTL since 2026-12-23 (plan, section RTL freeze).
 
 A core runs kernels. The control processor loads micro-ops into the sequencer's store through the
 command port, describes up to four streams in each lane through the register ring, and starts a

@@ -290,12 +290,24 @@ most twelve runs that take under 40 seconds together. The lane is tested where i
 model-checked in Murphi (:doc:`protocol`, ``make model``), and each counterexample is a directed test
 case.
 
+RTL freeze
+----------
+
+RTL freeze is declared on 2026-12-23 at the RTL of commit dee97d1, the last change under ``rtl/``.
+The first whole sign-off runs of both levels on routed layouts called for no RTL change: their misses
+were in the layout (port buffers placed away from the lane's pins, port buffers removed at the top)
+and were fixed in the flow. From freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and coverage runs in continuous integration.
+
+The outlines are frozen with the RTL:
+
+- lane ``dsc_lane``: die 172.8 x 88.56 um (3,200 sites by 328 rows), core 170.64 x 87.48 um, routed
+  at 53.0% utilization against the 53% target (run lane-final-3);
+- top ``dsc_core``: die 397.872 x 193.32 um, core 389.664 x 189.0 um (two lanes and the 44.064 um
+  spine across, two lanes and the channel up), channel 11.832 um (run core-route-2).
+
 Open points
 -----------
-
-- RTL freeze is not declared, so the lane and die outlines are not frozen yet. The lane routes at
-  51.0% against the 53% target on its 179.712 x 88.56 um die, and a 172.8 um wide die routed at 53.1%
-  in a trial (run lane-final-2).
 
 - A ring reset that ends inside a frame can leave a lone data word on the ring, which the next node
   would read as a header. The ring master and every node share the ring reset, so the whole ring is

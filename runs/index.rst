@@ -107,3 +107,21 @@ overflow, or the placer's density overflow where no routing ran.
      - 235 (global route)
      - 0
      - 70,460
+   * - :doc:`lane-final-3`
+     - 1645bae
+     - GDS, whole sign-off, PASS (172.8 um die)
+     - +47.9 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 12 (global route, after repair)
+     - 0
+     - 7,854
+   * - :doc:`core-route-2`
+     - 41658c3
+     - merged GDS, whole sign-off, PASS
+     - +123.3 (+15.1 flat)
+     - 0
+     - +4.8 (+4.8 flat)
+     - 270 (global route)
+     - 0
+     - 67,947
