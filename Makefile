@@ -37,13 +37,17 @@ readme-picture: core-picture lane-final
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the lane to GDS and its views, the lane's whole run,
 # the top on those views, the top's whole run, then the project's own checks.
-# Outside continuous integration; one whole run at a time.
+# Outside continuous integration; one whole run at a time. Both runs write
+# their figures to runs/signoff.csv; SIGNOFF_RECORD= compares them with the
+# committed figures instead, which shows that a rebuild repeats them.
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=6_final
-	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane --record -j $(FLOW_THREADS)
+	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
-	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core --record -j $(FLOW_THREADS)
+	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
 
