@@ -48,7 +48,7 @@ signoff:
 	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
 	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
-	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency \
+	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency core-pin-order \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
 
 # CONTINUOUS INTEGRATION
