@@ -125,3 +125,12 @@ overflow, or the placer's density overflow where no routing ran.
      - 270 (global route)
      - 0
      - 67,947
+   * - :doc:`signoff-1`
+     - 7df7860
+     - make signoff from a clean checkout, both whole runs PASS with their records
+     - +47.9 lane, +123.3 top, +15.1 flat
+     - 0
+     - +10.1 lane, +4.8 top, +4.8 flat
+     - as lane-final-3 and core-route-2
+     - 0
+     - as lane-final-3 and core-route-2
