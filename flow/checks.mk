@@ -113,6 +113,9 @@ checks-faults: lane-place core-place lane-route
 	$(call expect_failure,read_grant_missing,$(CHECK_READ_GRANT) RG_NETLIST=$(CHECK_FAULTS)/none.v $(CHECK_LAYOUT_RUN) \
 	  scripts/read_grant_slack.tcl,names no file)
 
+	sed '4s/, \([0-9.]*\)\],$$/, 1\1],/' signoff/dsc_core.sources.toml > $(CHECK_FAULTS)/sources_moved.toml
+	$(call expect_failure,sources_moved,$(MAKE) --no-print-directory core-sources-check CORE_SOURCES_FILE=$(CHECK_FAULTS)/sources_moved.toml,is out of date)
+
 	printf '{"top": "dsc_core", "figures": {"ir_drop_pct": 2.9}}\n' > $(CHECK_FAULTS)/core_report.json
 	$(call expect_failure,ir_missing,python3 scripts/ir_sum.py --lane $(CHECK_FAULTS)/none.json --top $(CHECK_FAULTS)/core_report.json,no report)
 	printf '{"top": "dsc_lane", "figures": {"ir_drop_pct": 0.5}}\n' > $(CHECK_FAULTS)/lane_report.json

@@ -273,11 +273,13 @@ core-sources: $(CORE_STAMP_PLACE)
 	  cat $(CORE_PLACED)/power_sources.toml; } > signoff/dsc_core.sources.toml
 
 # The committed source points must match the placed top: a new outline moves the straps.
+CORE_SOURCES_FILE ?= signoff/dsc_core.sources.toml
 core-sources-check: $(CORE_STAMP_PLACE)
 	LAYOUT_ODB=$(CORE_RESULTS)/3_place.odb SOURCES_TOML=$(CURDIR)/$(CORE_PLACED)/power_sources.toml \
 	  $(PNR_RUN) flow/scripts/core_sources.tcl > $(CORE_PLACED)/sources.log 2>&1 || { tail -20 $(CORE_PLACED)/sources.log; exit 1; }
-	tail -n +2 signoff/dsc_core.sources.toml | cmp -s - $(CORE_PLACED)/power_sources.toml \
-	  || { echo 'core-sources-check: signoff/dsc_core.sources.toml is out of date; run make core-sources and commit it'; exit 1; }
+	test -s $(CORE_SOURCES_FILE) || { echo 'core-sources-check: no file $(CORE_SOURCES_FILE)'; exit 1; }
+	tail -n +2 $(CORE_SOURCES_FILE) | cmp -s - $(CORE_PLACED)/power_sources.toml \
+	  || { echo 'core-sources-check: $(CORE_SOURCES_FILE) is out of date; run make core-sources and commit it'; exit 1; }
 
 # EARLY SIGN-OFF
 core-early: $(CORE_STAMP_SYNTH)
