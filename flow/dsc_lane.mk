@@ -66,7 +66,7 @@ LANE_KEY_SYNTH := $(call stage_key,synth,$(LANE_RTL) $(LANE_FUNC_SDC) $(TOOLS_DI
 LANE_KEY_FLOORPLAN := $(call stage_key,$(LANE_KEY_SYNTH),$(LANE_FLOW_SDC) $(LANE_CONFIG) flow/scripts/lane_pins.tcl flow/scripts/lane_scan_swap.tcl,$(LANE_DIE_AREA) $(LANE_CORE_AREA))
 LANE_KEY_MACROS := $(call stage_key,$(LANE_KEY_FLOORPLAN),flow/scripts/lane_macros.tcl flow/scripts/lane_regions.tcl,)
 LANE_KEY_GRID := $(call stage_key,$(LANE_KEY_MACROS),flow/scripts/lane_pdn.tcl,)
-LANE_KEY_PLACE := $(call stage_key,$(LANE_KEY_GRID),flow/scripts/lane_eco_reserve.tcl flow/scripts/lane_global_place_post.tcl flow/scripts/lane_port_buffers.tcl flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_export.tcl,)
+LANE_KEY_PLACE := $(call stage_key,$(LANE_KEY_GRID),flow/scripts/lane_eco_reserve.tcl flow/scripts/lane_global_place_post.tcl flow/scripts/lane_port_buffers.tcl flow/scripts/lane_spares.tcl flow/scripts/lane_scan_stitch.tcl flow/scripts/lane_export.tcl,)
 
 LANE_STAMP_SYNTH = $(LANE_STAMPS)/synth.$(LANE_KEY_SYNTH)
 LANE_STAMP_FLOORPLAN = $(LANE_STAMPS)/floorplan.$(LANE_KEY_FLOORPLAN)

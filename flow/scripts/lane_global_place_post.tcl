@@ -11,3 +11,6 @@ source $::env(LANE_FLOW_DIR)/scripts/lane_scan_stitch.tcl
 
 # PORT BUFFERS
 source $::env(LANE_FLOW_DIR)/scripts/lane_port_buffers.tcl
+
+# SPARE CELLS
+source $::env(LANE_FLOW_DIR)/scripts/lane_spares.tcl
