@@ -88,6 +88,11 @@ Keep-outs and regions
 - ECO reserve: each pair channel and 8 um south of it are held at 50% density during global placement
   (``create_blockage -max_density 50``). The router's legality check refuses the channel taps under a
   partial blockage, so the blockages are released after global placement; the ECO script sets them again.
+- Spare cells for the late change: three groups of 32 gates (4 XOR2, 4 XNOR2, 4 NAND2, 4 NOR2, 2 AND4,
+  2 OR4, 2 AND2, 2 OR2, 2 AO22, 2 OAI22 and 4 inverters), at the mouth of each pair channel 3 um below
+  the SRAM row and in the middle of the commit region 8 um below it, each group's inputs tied low by
+  four tie cells. They are created after global placement and are ``dont_touch``; none is a flop, so
+  the tree and the chains leave them out. The ECO reconnects them or adds cells beside them.
 - The netlist keeps every cell's module path in its name, so units are placed by region (inclusive:
   the unit stays inside, other cells may join):
 

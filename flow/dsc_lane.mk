@@ -236,15 +236,36 @@ lane-equiv: lane-place
 # ABSTRACT FOR THE TOP
 # LEF and one Liberty view per corner, each corner in a session of its own.
 # The placed lane (3_place) gives views with an ideal clock, 4_cts gives them
-# with the lane's tree latency, and the final lane (6_final) gives them on
-# its extracted parasitics.
+# with the lane's tree latency; both come from the layout tool on estimated
+# wires. The final lane (6_final) gives them on its extracted parasitics: the
+# layout tool writes the LEF, and OpenROAD writes the three Liberty views from
+# the final DEF (flow/scripts/lane_views.tcl), since it times the lane as
+# sign-off does.
 LANE_ABSTRACT = $(LANE_BUILD)/abstract
 LANE_ABSTRACT_STAGE ?= 3_place
 LANE_ABSTRACT_NEEDS = $(or $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place),$(if $(filter 4_cts,$(LANE_ABSTRACT_STAGE)),lane-cts),$(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),lane-final),$(error LANE_ABSTRACT_STAGE must be 3_place, 4_cts or 6_final))
+LANE_VIEW_RUN ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+LANE_VIEW_LIBS_slow = $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)
+LANE_VIEW_LIBS_typ = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS)) $(LANE_MACRO_LIBS)
+LANE_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(LANE_MACRO_LIBS)
 
 lane-abstract: $(LANE_ABSTRACT_NEEDS)
 	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)
 	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(LANE_ABSTRACT)/dsc_lane_views.sdc
+ifeq ($(LANE_ABSTRACT_STAGE),6_final)
+	LANE_RESULTS=$(LANE_RESULTS) LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_VIEW_SDC=$(LANE_ABSTRACT)/dsc_lane_views.sdc \
+	LANE_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) LANE_VIEW_SPEF=$(CURDIR)/$(LANE_FINAL)/dsc_lane.spef LANE_VIEW_LIBERTY=0 \
+	  $(LANE_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
+	  > $(LANE_ABSTRACT)/lef.log 2>&1 || { tail -20 $(LANE_ABSTRACT)/lef.log; exit 1; }
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs='$(LANE_VIEW_LIBS_slow)';; typ) libs='$(LANE_VIEW_LIBS_typ)';; fast) libs='$(LANE_VIEW_LIBS_fast)';; esac; \
+	  VIEW_LEFS='$(LANE_LEFS)' VIEW_DEF=$(LANE_FINAL)/dsc_lane.def VIEW_LIBS="$$libs" VIEW_SPEF=$(LANE_FINAL)/dsc_lane.spef \
+	  VIEW_SDC=$(LANE_ABSTRACT)/dsc_lane_views.sdc VIEW_OUT=$(LANE_ABSTRACT)/dsc_lane_$$corner.lib VIEW_LIBRARY=dsc_lane_$$corner \
+	    $(LANE_VIEW_RUN) flow/scripts/lane_views.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1; \
+	  grep -q '^LANE VIEW written' $(LANE_ABSTRACT)/$$corner.log || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
+	  grep -H 'period_min' $(LANE_ABSTRACT)/$$corner.log; \
+	done
+else
 	for corner in slow typ fast; do \
 	  LANE_RESULTS=$(LANE_RESULTS) LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_VIEW_SDC=$(LANE_ABSTRACT)/dsc_lane_views.sdc \
 	  LANE_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) LANE_VIEW_SPEF=$(CURDIR)/$(LANE_FINAL)/dsc_lane.spef \
@@ -252,6 +273,7 @@ lane-abstract: $(LANE_ABSTRACT_NEEDS)
 	    > $(LANE_ABSTRACT)/$$corner.log 2>&1; \
 	  test -s $(LANE_ABSTRACT)/dsc_lane_$$corner.lib || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
+endif
 	test -s $(LANE_ABSTRACT)/dsc_lane.lef
 	ls -l $(LANE_ABSTRACT)
 

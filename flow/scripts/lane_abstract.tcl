@@ -31,7 +31,12 @@ set out $::env(LANE_ABSTRACT)
 
 # no source latency in the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name dsc_lane_$corner $out/dsc_lane_$corner.lib
+# The final lane's Liberty views come from flow/scripts/lane_views.tcl instead (LANE_VIEW_LIBERTY=0),
+# because this timer, with one corner loaded, reads the lane's adder chains about 78 ps slower than
+# sign-off does on the same files.
+if {![info exists ::env(LANE_VIEW_LIBERTY)] || $::env(LANE_VIEW_LIBERTY)} {
+  write_timing_model -scene $corner -library_name dsc_lane_$corner $out/dsc_lane_$corner.lib
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/dsc_lane.lef
