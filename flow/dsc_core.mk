@@ -196,37 +196,57 @@ core-final: $(CORE_STAMP_FINAL) $(CORE_PICTURES)/final.png
 	  || { echo 'core-final: the constraints leave paths or ports untimed'; exit 1; }
 
 # FLAT TIMING
-# Both levels' final netlists, the lane's under each lane instance, on sign-off's extracted parasitics, in
-# both modes at both corners, one session each. Any negative slack, missing file, unannotated net or
-# unconstrained endpoint fails it.
+# Both levels' final netlists as sign-off exported them, the lane's under each lane instance, on sign-off's
+# extracted parasitics, in both modes at both corners, one OpenSTA session each (the layout tool, with one
+# corner loaded, reads the lane's adder chains slower than sign-off: tools/README.rst). Any negative slack,
+# missing file, unannotated net or unconstrained endpoint fails it.
 FLAT_BUILD = $(CORE_BUILD)/flat
 FLAT_LANE_RUN ?= build/signoff/dsc_lane
 FLAT_CORE_RUN ?= build/signoff/dsc_core
-FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final/dsc_lane.v
-FLAT_CORE_NETLIST ?= $(CORE_FINAL)/dsc_core.v
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_RUN)/layout/final.v
+FLAT_CORE_NETLIST ?= $(FLAT_CORE_RUN)/layout/final.v
+FLAT_RUN ?= sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ASAP7_FF_LIBS = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
 FLAT_SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
-flat_libs = $(if $(filter slow,$(1)),$(ASAP7_SS_LIBS),$(ASAP7_FF_LIBS)) $(FLAT_SRAM_LIBS)
+# The clock gate's combinational arcs carry a 'when' condition, with which OpenSTA passes no clock edge
+# through a gate whose enable or test enable is held at 1, as scan_en is in shift mode. Sign-off times
+# gated registers with that condition left out of those arcs; the flat timing reads build copies of the
+# sequential libraries without it, and the other libraries as they are.
+FLAT_LIBERTY = $(FLAT_BUILD)/liberty
+flat_seq = $(FLAT_LIBERTY)/$(notdir $(1))
+flat_lib_list = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(call flat_seq,$(lib)),$(lib)))
+flat_libs = $(call flat_lib_list,$(if $(filter slow,$(1)),$(ASAP7_SS_LIBS),$(ASAP7_FF_LIBS))) $(FLAT_SRAM_LIBS)
+define flat_liberty
+	mkdir -p $(FLAT_LIBERTY)
+	for lib in $(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_FF_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))); do \
+	  awk '{ if ($$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && prev ~ /timing_type : combinational/) sub(/when : .*/, ""); print; prev = $$0 }' \
+	    $$lib > $(FLAT_LIBERTY)/$$(basename $$lib); \
+	  test $$(grep -c 'when : "(ENA)' $(FLAT_LIBERTY)/$$(basename $$lib)) -lt $$(grep -c 'when : "(ENA)' $$lib) \
+	    || { echo "core-flat-timing: no clock-gate arc condition removed in $$lib"; exit 1; }; \
+	done
+endef
 
 core-flat-timing:
 	rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
+	$(flat_liberty)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  rc=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 	  libs=$$(if [ $$corner = slow ]; then echo '$(call flat_libs,slow)'; else echo '$(call flat_libs,fast)'; fi); \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/dsc_core_$$mode.sdc FLAT_LIBS="$$libs" \
 	  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/$$rc.spef FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/$$rc.spef \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h -E '^FLAT (TIMING|CLOCK)' $(FLAT_BUILD)/$${mode}_$$corner.log || { tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
 
 # The same script on one corner with a port-register limit of 1 ps, which it must fail.
 core-flat-timing-fault:
 	mkdir -p $(FLAT_BUILD)
+	$(flat_liberty)
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(CORE_FUNC_SDC) FLAT_LIBS='$(call flat_libs,slow)' FLAT_PORT_SKEW_LIMIT=1 \
 	  FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/SS.spef FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/SS.spef \
-	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/fault.log 2>&1; then \
+	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/fault.log 2>&1; then \
 	  grep -h '^FLAT' $(FLAT_BUILD)/fault.log; echo 'core-flat-timing-fault: a 1 ps limit passed'; exit 1; \
 	elif ! grep -q 'FLAT TIMING FAIL func slow: a port register of the lane boundary' $(FLAT_BUILD)/fault.log; then \
 	  tail -5 $(FLAT_BUILD)/fault.log; echo 'core-flat-timing-fault: failed, but not on the port registers'; exit 1; \

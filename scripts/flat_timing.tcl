@@ -49,13 +49,14 @@ foreach lane $lanes {
 # PARASITICS
 # Each lane instance takes the lane's SPEF by path, the top its own. A driver whose net has no load (a spare
 # output, an unread input) has no wire to annotate, so only loaded nets count.
+# The top's SPEF is read first: read after the lanes', it left the top's nets unannotated in OpenSTA.
+if {[catch {read_spef $::env(FLAT_CORE_SPEF)} message]} {
+  fail "top SPEF: $message"
+}
 foreach lane $lanes {
   if {[catch {read_spef -path $lane $::env(FLAT_LANE_SPEF)} message]} {
     fail "lane SPEF under $lane: $message"
   }
-}
-if {[catch {read_spef $::env(FLAT_CORE_SPEF)} message]} {
-  fail "top SPEF: $message"
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]} {
@@ -66,11 +67,14 @@ foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found*" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # a top port's net carries the port's name
+    set net [get_nets -quiet $name]
+  } else {
+    continue
   }
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
