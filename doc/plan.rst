@@ -302,9 +302,10 @@ finding or a failing test, named in its commit, and coverage runs in continuous 
 The outlines are frozen with the RTL:
 
 - lane ``dsc_lane``: die 172.8 x 88.56 um (3,200 sites by 328 rows), core 170.64 x 87.48 um, routed
-  at 53.0% utilization against the 53% target (run lane-final-3);
+  at 53.0% utilization against the 53% target (run lane-final-3), and at 53.2% with the spare cells
+  for the late change (run signoff-2);
 - top ``dsc_core``: die 397.872 x 193.32 um, core 389.664 x 189.0 um (two lanes and the 44.064 um
-  spine across, two lanes and the channel up), channel 11.832 um (run core-route-2).
+  spine across, two lanes and the channel up), channel 11.832 um (runs core-route-2 and signoff-2).
 
 Open points
 -----------

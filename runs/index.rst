@@ -134,3 +134,12 @@ overflow, or the placer's density overflow where no routing ran.
      - as lane-final-3 and core-route-2
      - 0
      - as lane-final-3 and core-route-2
+   * - :doc:`signoff-2`
+     - e8b45a1
+     - spare cells; both levels to GDS, whole sign-off PASS at both
+     - +55.0 lane, +152.3 top, +55.0 flat
+     - 0
+     - +10.8 lane, +2.2 top, +2.2 flat
+     - 991 (top, global route)
+     - 0
+     - lane 7,875, top 67,743
