@@ -159,3 +159,21 @@ The project's own checks on these layouts: scan shift through the lane's 4 chain
 53.19%, channels 11.832 um with the pixel pins in order (258 pairs), IR sum 0.308% + 1.851% = 2.159%,
 read-grant slack +138.2 ps (at an SRAM write-data pin), fabric latency 4 cycles, and all 16 bad-input
 cases failing as they must, with the flat timing's own bad-input case.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=`` on a fresh clone of 7abcf32 with an empty HOME rebuilt
+both levels from committed files and compared both whole runs with runs/signoff.csv:
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS dsc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dsc_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The flat timing and every own check gave the figures above, every bad-input case failed as it must,
+and the whole command ended with exit 0 after 52.5 minutes. Continuous integration on a clean clone of
+the same commit passed in 16.5 minutes.
