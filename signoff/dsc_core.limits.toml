@@ -77,3 +77,10 @@ macro_mw.fakeram7_128x64 = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 16.0
+
+# OUTLINE
+# Frozen with the RTL: 397.872 x 193.32 um around the four lanes and the spine.
+[[goal]]
+figure = "die_area_um2"
+min = 76910.0
+max = 76923.0

@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.035]
 # SRAM POWER
 [power]
 macro_mw.fakeram_256x64 = 5.0
+
+# OUTLINE
+# Frozen with the RTL: 172.8 x 88.56 um, routed at the 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 15300.0
+max = 15306.0
