@@ -7,6 +7,11 @@ include tools/checks.mk
 include flow/dsc_lane.mk
 include flow/dsc_core.mk
 include flow/checks.mk
+include tb/bench.mk
+include tb/lane/lane.mk
+include eco/eco.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 # FUNCTION
 # Design, testbench, coverage and mutant checks of both levels; the lane is
