@@ -3,9 +3,15 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the
 requirements and the plan. They worked concrete cases through it and reported faults that they could
-show. A second reading of the plan and requirements later added the last three rows. Every row is
-fixed in the plan or in the specification, and each names the test or run that covers it. Bench runs
-are named by their plusargs (``test=...``).
+show. A second reading of the plan and requirements later added the three rows before the one on a
+ring reset inside a frame, which was an open point of the specification and needed an RTL change
+after freeze. Every review row is fixed in the plan or in the specification, and each names the test
+or run that covers it. Bench runs are named by their plusargs (``test=...``).
+
+The rows after the ring reset inside a frame cover the mutants that the testbench left alive in the
+mutant check of run signoff-2, and one that later bench changes let through, numbered as sign-off
+draws them. The design was not changed for any of them. Each row names the check that now catches the mutant, or gives the reason why no test within
+the specification can.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +116,58 @@ are named by their plusargs (``test=...``).
      - The ring master keeps one request outstanding to a core, and sends the next only after the
        previous one's response.
      - ``test=ring`` and ``test=ring_reset`` (writes at reset release, read back)
+   * - A ring reset of one node ends inside a frame. The node counts words from the first valid word
+       after its reset, so it passes the frame's data word alone and the next node takes it as a
+       header. A data word that reads as a pending request is executed as a register access, with
+       the next header as its data. A header cut by the reset, and closed up behind another word in a
+       pass buffer, pairs frames wrongly in the same way.
+     - serious
+     - Out of reset a node ignores ``ring_in`` until an idle ring cycle. A header followed by an idle
+       cycle is an incomplete frame, which is never executed and never has a word sent directly
+       behind it. A node drops it from its pass buffer. The master discards incomplete frames and
+       sends a request again when its response has not come within 128 ring cycles.
+     - ``test=ring_reset`` (ring resets in each cycle of a frame at ``ring_in`` and at ``ring_out``,
+       with data words of any value)
+   * - Mutant lane 31: an index pop of S2 from Q2 also pops Q0. No run had a stream that takes its
+       indices from its own data queue.
+     - minor
+     - A kernel in which a MAC writes one index word into Q2 once Q0 holds a word, S2 takes it as
+       its index, and Q0 is copied to memory. The bench predicts this kernel itself, because the
+       reference model has no stream indexed by its own queue. A lost Q0 word stalls the kernel.
+     - ``test=indirect``
+   * - Mutant lane 104: ``first_odd`` of S0 stuck at 0 swaps the two words of a refill that starts on
+       an odd word. Only a random kernel caught it, and other bench changes have since moved the
+       random draws.
+     - minor
+     - A directed kernel copies S0, S1 and S2 to memory from the odd first words 1, 37 and 201.
+     - ``test=bypass``
+   * - Mutant lane 24: bit 15 of the element step of S0 stuck at 0 in the address sum.
+     - none
+     - Equivalent while ``scan_en`` is low. A memory stream steps by the constant 1, and a resident
+       stream uses only address bits 7 to 0, which bit 15 of an addend cannot reach. The fabric takes
+       ``line_address`` only from a memory stream.
+     - Reasoning. Sign-off's proof did not decide it, so it stays a survivor.
+   * - Mutants lane 3 and lane 101: ``result_target`` of the execute pipeline and ``landing`` of S3
+       lose their reset.
+     - none
+     - In reset both load a value that the first reset edge has already cleared, so only a lane reset
+       of a single edge leaves a stray queue write. On a scratch copy of the testbench, with a kernel
+       running and a ring reset after the core reset, the unmutated design fails its sequencer credit
+       assertion after core resets of one to three edges and repeats ring responses after four or
+       five. From six edges on, the design and both mutants pass. The specification's minimum is 64
+       cycles.
+     - Survivors. They show only under resets that the specification excludes.
+   * - Mutant core 22: bit 2 of the read pointer synchronized into the ring half of the inbound FIFO
+       resets to 1.
+     - none
+     - Equivalent. In reset and in the first ring cycle after it, the write pointer and the other two
+       synchronized bits are 0, so the full flag compares 000 with 010 in place of 110 and stays low.
+       At the next ring edge the stage takes the first stage's reset value.
+     - Reasoning. Sign-off's proof did not decide it, so it stays a survivor.
+   * - Mutant core 30: a resident read stream of ``u_lane3`` keeps generating word addresses while
+       ``END`` waits.
+     - none
+     - Equivalent. ``END`` holds the issue stage until it retires and keeps refill requests low
+       meanwhile, so the extra addresses reach no SRAM and no port. Its retirement clears the pending
+       count and the generated flag, and the next ``BEGIN`` reloads the address.
+     - Reasoning. Sign-off's proof did not decide it, so it stays a survivor.

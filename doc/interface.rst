@@ -61,7 +61,7 @@ passing while the core is in reset.
        The pixel pipeline. The ring passes frames for other cores.
      - 64 ``clk`` cycles
    * - ``rst_ring_n`` alone
-     - The ring node (both halves), and any request that it held
+     - The ring node (both halves), any request that it held and every word in its pass path
      - Everything else. A running kernel carries on.
      - 8 ``clk_ring`` cycles
    * - Both
@@ -74,7 +74,8 @@ The minimum lengths are derived in the plan. Because the reset passes a synchron
 ``cmd_irq`` fall at most three ``clk`` cycles after ``rst_n`` falls, and stay low until three to four
 cycles after it rises. A command presented in the first cycle after
 ``rst_n`` rises is accepted once ``cmd_ready`` rises and is executed normally. While the ring half is
-in reset, ``ring_out_valid`` is low and frames arriving at ``ring_in`` are lost. Once the ring half is
+in reset, ``ring_out_valid`` is low and frames arriving at ``ring_in`` are lost. Frames that a ring
+reset cuts are handled as given under Framing and ring resets. Once the ring half is
 out of reset but the core half is still in reset, requests for this core are refused (see the ring
 protocol) and every other frame passes.
 
@@ -321,11 +322,53 @@ Stream-buffer ordering
    * - Fill, commit, queue refill and drain at one SRAM pair in one cycle
      - Served in that order of priority: fill, commit, refill, drain. A fill is never delayed.
    * - A buffer read and a pending commit to the same buffer word
-     - Order free. The read returns either the old or the new word.
+     - Before the late change, order free: the read returns either the old or the new word. After
+       it, the read waits for the commit and returns the new word (section Read after write).
    * - Two streams of one lane on one pair
      - Share the pair as above. Neither stream's word order changes.
    * - Two write streams on one output queue, or a micro-op writing a queue that a read stream fills
      - Order free. Words of the two sources interleave in any order.
+
+Read after write
+~~~~~~~~~~~~~~~~
+
+The late change (plan, section Late change) orders every stream-buffer read after the pending
+commits to the words that it reads. The commit unit holds up to eight pending commits, each with its
+buffer and word address. Reads are compared with them by row: a row is the pair of words 2 *r* and
+2 *r* + 1 of one buffer, one in each SRAM of the pair, and is named by the word address without its
+lowest bit.
+
+- A read waits while any pending commit targets its buffer and a row that it reads. This holds for
+  the refills of every read stream, resident, strided and indirect, and for the drain reads of
+  memory write streams.
+- A refill reads one or two words, the next words of its stream. When its two words lie in
+  different rows (an odd word and the even word of the next row, or two words of a stride other
+  than 1), it waits while either row is targeted. A drain reads one whole row.
+- A commit to the other word of a row holds the read too, even when the read does not use that
+  word.
+- The read is retried every cycle. It is made at the earliest in the cycle after the last matching
+  commit has been written into the SRAM, and then takes its turn at the pair as before.
+- Each word that a read returns is the newest word committed to it, counting every commit that the
+  commit unit took before the cycle in which the read is made.
+
+The pair's priorities do not change. The hold is applied after the pair's arbitration, so a held read
+keeps the pair for that cycle, the other read of the pair does not take it, and the two refills of a
+pair still alternate. Commits stay ahead of reads, so a held read never delays the commit that it
+waits for.
+
+When a matching commit and a waiting read meet at the pair in one cycle, the commit is written and
+the read waits. It is made in the next cycle at the earliest and returns the new word. A commit that
+the commit unit takes in the cycle in which a read of its row is made is ordered after that read, and
+the read returns the old word.
+
+A commit enters the pending table only once its buffer entry is free. For a memory write stream that
+is once the drain of the entry's previous word has been granted, so a drain never waits for a commit
+that itself waits for the drain.
+
+Note that the hold cannot be seen at the lane's ports. Within a kernel only a buffer's own stream
+reads or writes it, and ``END`` retires only with no commit pending, so no read meets a pending
+commit on its rows. The rule makes the order of the table above hold by construction, and a test of
+the hold itself has to look inside the lane.
 
 AXI4 manager port
 -----------------
@@ -355,8 +398,16 @@ The port is AXI4 with a 128-bit data bus, a 40-bit address and a 4-bit ID.
      - high whenever the core is out of reset
 
 The core keeps any number of reads and writes outstanding. Each lane's requests leave in the order
-that the lane made them, and the lanes are served round robin on each of the AR and AW channels.
-W beats follow the order of their bursts on AW, and never lead their AW.
+that the lane made them. W beats follow the order of their bursts on AW, and never lead their AW.
+
+AR and AW each have their own round-robin arbiter over the lanes, and the lane of a request is
+``axi_arid[3:2]`` or ``axi_awid[3:2]``. A lane waits on AR while its oldest request not yet sent is
+a read, and on AW while that request is a write whose four beats have already reached the spine (the
+lane has sent them on ``fab_wd_*``). Whenever the channel's address register is free (its valid low,
+or its address taken in this cycle), it takes the next request from the first waiting lane in the
+order *n* + 1, *n* + 2, *n* + 3, *n* (modulo 4), where *n* is the lane of the channel's previous
+request. After a core reset the search starts at lane 0. The two channels keep separate turns, so a
+lane served on AR keeps its place on AW.
 
 Responses with one ID must return in order, as AXI4 requires, and responses with different IDs may
 come in any order, with R beats of different IDs interleaved. The core takes every R and B beat in the
@@ -429,17 +480,71 @@ The ring master must keep the following rules, which the node relies on.
 
 - At most one request outstanding to this core. A request is complete when its response arrives.
 - A refused request is sent again.
-- A taken request whose response has not arrived within 128 ring cycles is sent again. This covers a
-  request that a core reset removed after the node took it.
-- At least two idle ring cycles in every 32, so that the node's pass buffer can empty.
+- A request whose response has not arrived within 128 ring cycles of sending it is sent again. This
+  covers a request that a core reset removed after the node took it, and one that a ring reset lost
+  or cut.
+- At least two idle ring cycles in every 32, so that the node's pass buffer can empty and a node
+  coming out of reset finds an idle cycle.
+- Words that come back are read by the framing rule below, and incomplete frames are discarded.
 
 Because one request is outstanding at a time, a retried write can never overtake a later one.
 
-``rst_ring_n`` is the reset of the whole ring, so the master and every node are reset together and
-frames in flight are lost. A node decides which word of a frame it sees by counting from the first
-valid word after its reset. A ring reset that ends inside a frame can therefore pass on that frame's
-data word alone, which the next node would take as a header. This is harmless only while the whole
-ring is reset together, and it is listed as open in the plan.
+Framing and ring resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A node tells headers from data words by their position. The first valid word after an idle ring
+cycle is a header, and so is the first valid word after a complete frame. The word after a header is
+its data word. A header followed by an idle cycle is an incomplete frame. The master sends only
+complete frames, so incomplete frames come only from a ring reset.
+
+A node never executes an incomplete frame, and never sends a word directly behind the header of one.
+Because a word leaves one ring cycle after it arrives, the header has usually gone on before the node
+sees that no data word follows.
+
+.. list-table:: Incomplete frames at a node
+   :header-rows: 1
+
+   * - Where the header is when the idle cycle arrives
+     - What the node does
+   * - Already sent on (pass buffer empty and no response going out)
+     - Keeps the idle cycle behind the header and starts no response in it. The header has left with
+       the usual changes (hop one less, or state taken or refused), and the next node sees the same
+       incomplete frame.
+   * - Waiting in the pass buffer
+     - Drops the header, so that the buffer does not close up the idle cycle behind it.
+
+An incomplete pending request with hop zero puts nothing into the inbound FIFO, even where its header
+went on with state taken.
+
+``rst_ring_n`` can be asserted at one node while the master and the rest of the ring keep running.
+The ring half sees the reset through its two-stage synchronizer. The edges below are ``clk_ring``
+rising edges counted from the edge of ``rst_ring_n``. Where that edge comes close to a ring edge,
+each count can be one higher.
+
+.. list-table:: Ring reset at one node
+   :header-rows: 1
+
+   * - Event
+     - What the node does
+   * - ``rst_ring_n`` falls
+     - Handles the words that it samples at the first two edges as usual. From the third edge
+       ``ring_out_valid`` is low and ``ring_in`` is ignored. The words in the pass buffer, the rest of
+       a frame that was going out, a response being inserted and the requests and responses in the
+       crossing are lost.
+   * - ``rst_ring_n`` rises
+     - Samples ``ring_in`` again from the third edge. It passes and takes nothing until it has sampled
+       ``ring_in_valid`` low at one edge, and the next valid word is a header.
+
+The next node therefore sees at most one incomplete frame, where the output was cut, and then
+complete frames that start at a frame boundary. It never sees a data word alone. A frame that was
+arriving when the node looked at ``ring_in`` again is lost, and so is every frame after it up to the
+first idle cycle. A node fed directly by the master finds that idle cycle within 32 ring cycles.
+Further along the ring the wait is longer by the idle cycles that the nodes in between fill with
+their responses, two for each response.
+
+The master discards incomplete frames and sends a request again under its rules above. A request
+that the addressed node executed before a later node cut its frame is then executed twice. The
+response to the first copy can still arrive, with the first copy's tag.
 
 Registers
 ~~~~~~~~~

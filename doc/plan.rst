@@ -281,6 +281,29 @@ single word. Commits must keep their priority over reads at the pair, or the sta
 pair against the commit that it waits for. A commit must enter the pending table only once its buffer
 slot is free, or a drain read that waits for the commit deadlocks with it.
 
+The frozen RTL already keeps the third point. A memory write stream passes a word to the commit unit
+only while its free-word count is above zero, and a row's space comes back only after the row's drain
+has been granted. A resident write stream's buffer has no drain. The rule itself is given in
+:doc:`interface` (section Read after write).
+
+The change is made as an ECO on the signed-off lane database, with the outline, the pins and the
+top unchanged.
+
+- The RTL stays frozen. The change is kept as patches in ``eco/``, applied in name order to a copy
+  of the sources (``make eco-source``): the RTL, the pipeline model with its Makefile and the
+  lane-level directed test.
+- The commit unit compares every pending commit's buffer and row with the rows of the words that
+  each stream's next refill takes and with the drain engine's row, and the read grant masks each
+  granted read that a match holds. The logic is combinational and adds one gate after the
+  arbitration. To keep the hold off the end of the arbitration path, the rows come straight from
+  the streams' address registers (with an increment for the second row of a memory stream), and a
+  refill's second-word flag enters only at the last gate.
+- The stage is run on the signed-off lane database. The new cells go into the reserved area beside
+  the commit unit, using the spare cells where they fit.
+- The patched design has its own sign-off configurations, ``dsc_lane_eco`` and ``dsc_core_eco``,
+  with the same locked limits as the frozen ones. ``make eco-function`` runs their design and
+  testbench checks.
+
 Verification
 ------------
 
@@ -310,9 +333,6 @@ The outlines are frozen with the RTL:
 Open points
 -----------
 
-- A ring reset that ends inside a frame can leave a lone data word on the ring, which the next node
-  would read as a header. The ring master and every node share the ring reset, so the whole ring is
-  cleared together in normal use, but a node reset alone is not protected.
 - The seven directed lane tests that the protocol models give (:doc:`protocol`, section Directed
   tests) are not yet in the testbench as directed tests.
 - The testbench does not see the round-robin order between lanes on AR and AW, and runs only

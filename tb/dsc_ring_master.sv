@@ -14,13 +14,19 @@ module dsc_ring_master (
   localparam int ACCESS_LIMIT   = 6000;
   localparam int DELAY_MIN      = 2;    // edges from driving a word to sampling it after the node
   localparam int DELAY_MAX      = 4;    // one cycle of the node and up to two in its pass buffer
-  localparam int WINDOW_BEFORE  = 4;    // a frame this close to a reset may be lost
-  localparam int WINDOW_AFTER   = 40;   // a node may pair words wrongly until the next idle cycle
+  localparam int WINDOW_BEFORE  = 4;    // a request this close to a reset may be refused
+  localparam int WINDOW_AFTER   = 40;
+  localparam int LOSS_BEFORE    = 4;    // a frame sent this close before a ring reset may be lost
 
   localparam bit [31:0] STATE_MASK = 32'h6000_0000;
 
+  typedef enum int {
+    WORD_IDLE,
+    WORD_HEADER,
+    WORD_DATA
+  } word_t;
+
   int pass_percent = 0;                 // chance that a free slot carries a frame for another node
-  bit safe_data    = 0;                 // data words that read as responses if taken for headers
   bit trace;                            // prints every word on both ports
 
   typedef struct {
@@ -35,27 +41,34 @@ module dsc_ring_master (
   frame_t expected [$];
 
   // RESET HISTORY
-  // Intervals in ring cycles during which either reset was seen low.
+  // Intervals in ring cycles during which either reset was seen low, and the ring resets alone
+  // with the idle cycle that the node must see before it frames ring_in again (-1 until known).
   longint any_begin [$];
   longint any_end [$];
+  longint ring_begin [$];
+  longint ring_end [$];
+  longint ring_resync [$];
+  bit     ring_cut [$];                 // the reset has cut an outgoing frame
   int     ring_reset_cycles;
+  bit     receiving;                    // the node's outputs are defined since the first ring reset
 
   // OWN REQUEST
   bit        request_busy;
   bit        request_send;              // waits for a frame slot
-  int        request_phase;             // 0 none, 1 waits for its frame to pass, 2 waits for the response
+  bit        request_returned;          // the latest copy came back past the node
+  bit        request_done;
   bit [31:0] request_header;
   bit [31:0] request_data;
   longint    request_sent;
   longint    request_start;
   bit [14:0] request_tags [$];
-  bit        request_done;
   bit [31:0] response_data;
   longint    response_cycle;
   bit [13:0] next_tag;
   bit [13:0] next_pass_tag;
-  longint    answered [bit [14:0]];     // ring cycle of the response to each own tag
-  bit [63:0] answer [bit [14:0]];       // header and data of that response
+  bit [63:0] sent_request [bit [14:0]]; // header and data of every own request sent, by tag
+  longint    sent_cycle [bit [14:0]];
+  bit        answered [bit [14:0]];
 
   // STATISTICS
   int     frames_sent;
@@ -64,12 +77,25 @@ module dsc_ring_master (
   int     losses;
   int     timeouts;
   int     responses;
+  int     late_responses;               // answers to an earlier copy of a request
   longint longest_access;
   int     longest_train;
   int     train;
 
+  // RESET COVERAGE
+  // What the node first ignored as a ring reset began and first sampled as it ended, the frames
+  // that a ring reset cut on ring_out, and those whose data word was the last word out.
+  int     reset_on [3];
+  int     release_on [3];
+  int     cut_responses;
+  int     cut_requests;
+  int     cut_passing;
+  int     whole_responses;
+  int     whole_passing;
+
   bit        sending_data;
   bit [31:0] pending_data;
+  word_t     driven;
   bit        have_header;
   bit [31:0] out_header;
   longint    out_cycle;
@@ -90,6 +116,13 @@ module dsc_ring_master (
     foreach (any_begin[k])
       if (last >= any_begin[k] - WINDOW_BEFORE && (any_end[k] < 0 || first <= any_end[k] + WINDOW_AFTER))
         return 1;
+    return 0;
+  endfunction
+
+  // A frame sent from shortly before a ring reset up to the idle cycle after it may be lost.
+  function automatic bit loss_allowed(longint sent);
+    foreach (ring_begin[k])
+      if (sent >= ring_begin[k] - LOSS_BEFORE && (ring_resync[k] < 0 || sent <= ring_resync[k])) return 1;
     return 0;
   endfunction
 
@@ -121,7 +154,6 @@ module dsc_ring_master (
       if (ring_cycle - request_start > ACCESS_LIMIT) begin
         fail($sformatf("access to target %0d register 0x%0h never completed", target, register));
         request_send = 0;
-        request_phase = 0;
         break;
       end
     end
@@ -130,10 +162,10 @@ module dsc_ring_master (
     request_busy = 0;
   endtask
 
-  // Frames still expected that no reset excuses are lost.
+  // Frames still expected that no ring reset excuses are lost.
   function automatic void check_drained();
     foreach (expected[k])
-      if (!in_window(expected[k].sent) && expected[k].sent < ring_cycle - 2 * DELAY_MAX)
+      if (!loss_allowed(expected[k].sent) && expected[k].sent < ring_cycle - 2 * DELAY_MAX)
         fail($sformatf("frame 0x%08h sent at ring cycle %0d never came back", expected[k].header,
                        expected[k].sent));
   endfunction
@@ -145,9 +177,10 @@ module dsc_ring_master (
     ring_cycle = 0;
     errors = 0;
     ring_reset_cycles = 0;
+    receiving = 0;
     request_busy = 0;
     request_send = 0;
-    request_phase = 0;
+    request_returned = 1;
     request_done = 0;
     next_tag = 0;
     next_pass_tag = 0;
@@ -157,87 +190,20 @@ module dsc_ring_master (
     losses = 0;
     timeouts = 0;
     responses = 0;
+    late_responses = 0;
     longest_access = 0;
     longest_train = 0;
     train = 0;
+    reset_on = '{0, 0, 0};
+    release_on = '{0, 0, 0};
+    cut_responses = 0;
+    cut_requests = 0;
+    cut_passing = 0;
+    whole_responses = 0;
+    whole_passing = 0;
     sending_data = 0;
+    driven = WORD_IDLE;
     have_header = 0;
-  end
-
-  // RESET HISTORY
-  always @(posedge clk_ring) begin
-    ring_cycle++;
-    if (!rst_n || !rst_ring_n) begin
-      if (any_begin.size() == 0 || any_end[$] >= 0) begin
-        any_begin.push_back(ring_cycle);
-        any_end.push_back(-1);
-      end
-    end else if (any_end.size() > 0 && any_end[$] < 0) begin
-      any_end[$] = ring_cycle;
-    end
-    ring_reset_cycles = rst_ring_n ? 0 : ring_reset_cycles + 1;
-  end
-
-  // TRANSMITTER
-  // Frames start only at cycles 0 to 28 of every 32, so that cycles 30 and 31 stay idle.
-  always @(posedge clk_ring) begin
-    if (sending_data) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= pending_data;
-      sending_data = 0;
-    end else if (ring_cycle % 32 <= 28 && (request_send || $urandom_range(0, 99) < pass_percent)) begin
-      frame_t frame;
-      frame.sent = ring_cycle;
-      if (request_send) begin
-        automatic bit [14:0] tag = {1'b0, next_tag};
-        next_tag++;
-        frame.header = request_header | {17'h0, tag};
-        frame.data = request_data;
-        frame.own = 1;
-        request_tags.push_back(tag);
-        request_sent = ring_cycle;
-        request_phase = 1;
-        request_send = 0;
-      end else begin
-        automatic int kind = $urandom_range(0, 9);
-        automatic bit [14:0] tag = {1'b1, next_pass_tag};
-        next_pass_tag++;
-        if (kind < 5)
-          frame.header = make_header(1'b0, 2'd0, 4'($urandom_range(1, 15)), 1'($urandom()),
-                                     3'($urandom()), 6'($urandom()), tag);
-        else if (kind < 7)
-          frame.header = make_header(1'b0, 2'($urandom_range(1, 2)), 4'($urandom()), 1'($urandom()),
-                                     3'($urandom()), 6'($urandom()), tag);
-        else
-          frame.header = make_header(1'b1, 2'd0, 4'd0, 1'($urandom()), 3'($urandom()), 6'($urandom()), tag);
-        frame.data = safe_data ? {3'b100, 29'($urandom())} : $urandom();
-        frame.own = 0;
-        pass_frames++;
-      end
-      frames_sent++;
-      expected.push_back(frame);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= frame.header;
-      pending_data = frame.data;
-      sending_data = 1;
-    end else begin
-      ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
-    end
-
-    // own request time-outs
-    if (request_phase == 1 && ring_cycle > request_sent + RETURN_LIMIT) begin
-      if (!in_window(request_sent)) fail("a request did not come back past the node");
-      losses++;
-      request_phase = 0;
-      request_send = 1;
-    end
-    if (request_phase == 2 && ring_cycle > request_sent + RESPONSE_LIMIT) begin
-      if (!window_overlaps(request_sent, ring_cycle)) fail("a taken request got no response in 128 ring cycles");
-      timeouts++;
-      request_phase = 0;
-      request_send = 1;
-    end
   end
 
   // MONITOR
@@ -250,68 +216,75 @@ module dsc_ring_master (
     return header == e.header;
   endfunction
 
+  function automatic bit latest_copy(bit [14:0] tag);
+    return request_busy && !request_done && request_tags.size() > 0 && tag == request_tags[$];
+  endfunction
+
   function automatic void own_returned(frame_t e, bit [31:0] header);
-    if (request_phase != 1 || request_tags.size() == 0 || e.header[14:0] != request_tags[$]) return;
+    if (!latest_copy(e.header[14:0])) return;
+    request_returned = 1;
     if (header[30:29] == 2'd1) begin
       if (reset_throughout(e.sent - 1, e.sent + 4))
         fail($sformatf("request 0x%08h was taken while a reset held the node", e.header));
-      request_phase = 2;
     end else begin
       if (!in_window(e.sent)) fail($sformatf("request 0x%08h was refused with no reset near", e.header));
       refusals++;
-      request_phase = 0;
       request_send = 1;
     end
   endfunction
 
-  function automatic bit own_tag(bit [14:0] tag);
-    foreach (request_tags[k])
-      if (request_tags[k] == tag) return 1;
-    return 0;
+  // Every copy of a request gets at most one response, and an earlier copy's may still come
+  // after a later one was sent or answered.
+  function automatic void response_out(bit [31:0] header, bit [31:0] data);
+    bit [14:0] tag = header[14:0];
+    bit [31:0] sent_header = sent_request[tag][63:32];
+    if (answered.exists(tag)) begin
+      fail($sformatf("response 0x%08h 0x%08h answers tag 0x%0h a second time", header, data, tag));
+      return;
+    end
+    answered[tag] = 1;
+    if (header[30:25] != 6'd0 || header[24:15] != sent_header[24:15])
+      fail($sformatf("response header 0x%08h does not match request 0x%08h", header, sent_header));
+    if (sent_header[24] && data != sent_request[tag][31:0])
+      fail($sformatf("write response data 0x%08h, expected the written 0x%08h", data, sent_request[tag][31:0]));
+    responses++;
+    if (request_busy && !request_done) begin
+      foreach (request_tags[k])
+        if (request_tags[k] == tag) begin
+          response_data = data;
+          response_cycle = ring_cycle;
+          request_done = 1;
+          request_send = 0;
+          return;
+        end
+    end
+    if (!window_overlaps(sent_cycle[tag], ring_cycle))
+      fail($sformatf("response 0x%08h answers a copy that was sent again with no reset near", header));
+    late_responses++;
   endfunction
 
   function automatic void frame_out(bit [31:0] header, bit [31:0] data, longint t);
-    // A second response to one request is wrong whatever resets came between. Only an exact copy
-    // counts, since words that a reset splits from their frames can look like responses.
-    if (header[31] && !header[14] && answered.exists(header[14:0]) && t - answered[header[14:0]] < 8000 &&
-        {header, data} == answer[header[14:0]]) begin
-      fail($sformatf("response 0x%08h 0x%08h repeats the response of ring cycle %0d", header, data,
-                     answered[header[14:0]]));
-      return;
-    end
-
-    // response of this core
-    if (header[31] && request_busy && !request_done && own_tag(header[14:0])) begin
-      answered[header[14:0]] = t;
-      answer[header[14:0]] = {header, data};
-      if (header[30:25] != 6'd0 || header[24:15] != request_header[24:15])
-        fail($sformatf("response header 0x%08h does not match request 0x%08h", header, request_header));
-      if (request_header[24] && data != request_data)
-        fail($sformatf("write response data 0x%08h, expected the written 0x%08h", data, request_data));
-      response_data = data;
-      response_cycle = t;
-      request_done = 1;
-      request_phase = 0;
-      responses++;
+    if (header[31] && !header[14] && sent_request.exists(header[14:0])) begin
+      response_out(header, data);
       return;
     end
 
     // Frames that pass the node come out in the order sent. A frame matches the first expected
-    // frame that it can be, and those before it were lost, which only a reset excuses. The search
-    // goes past any number of frames sent near a reset but past only eight others.
+    // frame that it can be, and those before it were lost, which only a ring reset excuses. The
+    // search goes past any number of frames that a ring reset may have lost but past only eight
+    // others.
     for (int k = 0; k < expected.size(); k++) begin
       if (!passes(expected[k], header, data)) begin
-        if (k >= 8 && !in_window(expected[k].sent)) break;
+        if (k >= 8 && !loss_allowed(expected[k].sent)) break;
         continue;
       end
       for (int j = 0; j < k; j++) begin
         frame_t lost = expected.pop_front();
-        if (!in_window(lost.sent))
+        if (!loss_allowed(lost.sent))
           fail($sformatf("frame 0x%08h 0x%08h sent at ring cycle %0d was lost", lost.header, lost.data, lost.sent));
-        if (lost.own && request_phase == 1 && request_tags.size() > 0 && lost.header[14:0] == request_tags[$]) begin
+        if (lost.own && latest_copy(lost.header[14:0]) && !request_returned) begin
           losses++;
-          request_phase = 0;
-          request_send = 1;
+          request_returned = 1;
         end
       end
       begin
@@ -323,13 +296,27 @@ module dsc_ring_master (
       end
       return;
     end
-    if (!in_window(t - DELAY_MIN))
-      fail($sformatf("unexpected frame 0x%08h 0x%08h, with %0d frames due from 0x%08h 0x%08h", header, data,
-                     expected.size(), expected.size() > 0 ? expected[0].header : 0,
-                     expected.size() > 0 ? expected[0].data : 0));
+    fail($sformatf("unexpected frame 0x%08h 0x%08h, with %0d frames due from 0x%08h 0x%08h", header, data,
+                   expected.size(), expected.size() > 0 ? expected[0].header : 0,
+                   expected.size() > 0 ? expected[0].data : 0));
   endfunction
 
-  always @(posedge clk_ring) begin
+  // A header followed by an idle cycle is dropped. Only a ring reset that began two or three ring
+  // cycles before the header was sampled may cut a frame, once.
+  function automatic void incomplete_out(bit [31:0] header, longint t);
+    for (int k = ring_begin.size() - 1; k >= 0; k--)
+      if (t - ring_begin[k] >= 2 && t - ring_begin[k] <= 3 && !ring_cut[k]) begin
+        ring_cut[k] = 1;
+        if (header[14]) cut_passing++;
+        else if (header[31]) cut_responses++;
+        else cut_requests++;
+        return;
+      end
+    fail($sformatf("header 0x%08h sampled at ring cycle %0d left without its data word", header, t));
+  endfunction
+
+  function automatic void monitor();
+    if (!receiving) return;
     if (trace && (ring_in_valid || ring_out_valid))
       $display("%0t ring cycle %0d rst_n %b rst_ring_n %b: in %b %08h out %b %08h", $realtime, ring_cycle, rst_n,
                rst_ring_n, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
@@ -348,13 +335,124 @@ module dsc_ring_master (
       end
     end else begin
       train = 0;
-      if (ring_out_valid !== 1'b0 && !in_window(ring_cycle - DELAY_MIN) && ring_cycle > 4)
-        fail("ring_out_valid is unknown");
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid is unknown");
       if (have_header) begin
-        if (!in_window(out_cycle - DELAY_MIN)) fail($sformatf("header 0x%08h left without its data word", out_header));
         have_header = 0;
+        incomplete_out(out_header, out_cycle);
       end
     end
+    if (ring_reset_cycles == 3 && ring_out_valid === 1'b1 && !have_header) begin
+      if (out_header[14]) whole_passing++;
+      else if (out_header[31]) whole_responses++;
+    end
+  endfunction
+
+  // TRANSMITTER
+  // Frames start only at cycles 0 to 28 of every 32, so that cycles 30 and 31 stay idle.
+  function automatic void transmit();
+    if (sending_data) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= pending_data;
+      sending_data = 0;
+      driven = WORD_DATA;
+    end else if (ring_cycle % 32 <= 28 && (request_send || $urandom_range(0, 99) < pass_percent)) begin
+      frame_t frame;
+      frame.sent = ring_cycle;
+      if (request_send) begin
+        automatic bit [14:0] tag = {1'b0, next_tag};
+        next_tag++;
+        frame.header = request_header | {17'h0, tag};
+        frame.data = request_data;
+        frame.own = 1;
+        request_tags.push_back(tag);
+        sent_request[tag] = {frame.header, frame.data};
+        sent_cycle[tag] = ring_cycle;
+        if (answered.exists(tag)) answered.delete(tag);
+        request_sent = ring_cycle;
+        request_returned = 0;
+        request_send = 0;
+      end else begin
+        automatic int kind = $urandom_range(0, 9);
+        automatic bit [14:0] tag = {1'b1, next_pass_tag};
+        next_pass_tag++;
+        if (kind < 5)
+          frame.header = make_header(1'b0, 2'd0, 4'($urandom_range(1, 15)), 1'($urandom()),
+                                     3'($urandom()), 6'($urandom()), tag);
+        else if (kind < 7)
+          frame.header = make_header(1'b0, 2'($urandom_range(1, 2)), 4'($urandom()), 1'($urandom()),
+                                     3'($urandom()), 6'($urandom()), tag);
+        else
+          frame.header = make_header(1'b1, 2'd0, 4'd0, 1'($urandom()), 3'($urandom()), 6'($urandom()), tag);
+        frame.data = $urandom();
+        frame.own = 0;
+        pass_frames++;
+      end
+      frames_sent++;
+      expected.push_back(frame);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= frame.header;
+      pending_data = frame.data;
+      sending_data = 1;
+      driven = WORD_HEADER;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+      driven = WORD_IDLE;
+    end
+  endfunction
+
+  // RETRIES
+  // A refused copy is sent again as it comes back, and any copy left without a response for 128
+  // ring cycles is sent again. A copy that does not come back is only counted.
+  function automatic void retry();
+    if (!request_busy || request_done || request_send) return;
+    if (!request_returned && ring_cycle > request_sent + RETURN_LIMIT) begin
+      if (!loss_allowed(request_sent)) fail("a request did not come back past the node");
+      losses++;
+      request_returned = 1;
+    end
+    if (ring_cycle > request_sent + RESPONSE_LIMIT) begin
+      if (!window_overlaps(request_sent, ring_cycle)) fail("a request got no response in 128 ring cycles");
+      timeouts++;
+      request_send = 1;
+    end
+  endfunction
+
+  // The node first ignores the word that it samples at the third edge of its reset, and samples
+  // again from the third edge after the reset. Those are the words driven at the second edge that
+  // sees the reset low and at the second that sees it high.
+  always @(posedge clk_ring) begin
+    bit ring_rises;
+    ring_cycle++;
+    if (!rst_n || !rst_ring_n) begin
+      if (any_begin.size() == 0 || any_end[$] >= 0) begin
+        any_begin.push_back(ring_cycle);
+        any_end.push_back(-1);
+      end
+    end else if (any_end.size() > 0 && any_end[$] < 0) begin
+      any_end[$] = ring_cycle;
+    end
+    ring_rises = rst_ring_n && ring_reset_cycles > 0;
+    if (!rst_ring_n && ring_reset_cycles == 0) begin
+      ring_begin.push_back(ring_cycle);
+      ring_end.push_back(-1);
+      ring_resync.push_back(-1);
+      ring_cut.push_back(0);
+    end else if (ring_rises) begin
+      ring_end[$] = ring_cycle;
+    end
+    ring_reset_cycles = rst_ring_n ? 0 : ring_reset_cycles + 1;
+    if (ring_reset_cycles > 3) receiving = 1;
+
+    monitor();
+    transmit();
+    retry();
+
+    if (ring_reset_cycles == 2) reset_on[int'(driven)]++;
+    if (ring_end.size() > 0 && ring_end[$] >= 0 && ring_cycle == ring_end[$] + 1) release_on[int'(driven)]++;
+    if (ring_end.size() > 0 && ring_end[$] >= 0 && ring_resync[$] < 0 && driven == WORD_IDLE &&
+        ring_cycle >= ring_end[$] + 1)
+      ring_resync[$] = ring_cycle;
   end
 
 endmodule

@@ -77,6 +77,10 @@ module dsc_ring_node (
   assign crossing_core_reset_n = rst_n && ring_reset_at_core_n;
 
   // RING HALF, FRAME DECODE
+  // Out of reset the node may see the middle of a frame, so it ignores ring_in until an idle ring
+  // cycle. The first valid word after it is then a header.
+  logic                   frame_aligned;        // an idle ring cycle was seen since reset
+  logic                   in_valid;
   logic                   header_seen;          // the previous word was a header
   logic                   in_header;
   logic                   in_data_word;
@@ -90,8 +94,9 @@ module dsc_ring_node (
   logic                   outbound_valid;
   logic [ENTRY_WIDTH-1:0] outbound_entry;
 
-  assign in_data_word    = ring_in_valid && header_seen;
-  assign in_header       = ring_in_valid && !header_seen;
+  assign in_valid        = ring_in_valid && frame_aligned;
+  assign in_data_word    = in_valid && header_seen;
+  assign in_header       = in_valid && !header_seen;
   assign pending_request = in_header && !ring_in_data[31] && (ring_in_data[30:29] == 2'd0);
   assign for_this_node   = pending_request && (ring_in_data[28:25] == 4'd0);
   assign take            = for_this_node && crossing_ring_reset_n && !inbound_full;
@@ -102,6 +107,14 @@ module dsc_ring_node (
       passed_word[30:29] = take ? 2'd1 : 2'd2;
     end else if (pending_request) begin
       passed_word[28:25] = ring_in_data[28:25] - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_reset_n) begin
+      frame_aligned <= 1'b0;
+    end else if (!ring_in_valid) begin
+      frame_aligned <= 1'b1;
     end
   end
 
@@ -171,6 +184,8 @@ module dsc_ring_node (
   // RING HALF, RESPONSE INSERTION AND PASS BUFFER
   // A response goes out only at a frame boundary with the pass buffer empty. Words that arrive
   // while it goes out wait in the two-entry pass buffer, which empties in idle ring cycles.
+  // The buffer closes up idle cycles, so a header whose data word never came is dropped from it,
+  // and no response starts right behind a header that was passed straight on.
   insert_state_t insert_state;
   logic          insert_start;
   logic [31:0]   response_data;
@@ -178,17 +193,22 @@ module dsc_ring_node (
   logic [31:0]   pass_word [2];
   logic          pass_push;
   logic          pass_pop;
+  logic          header_held;                   // the newest word in the pass buffer is a header
+  logic          drop_header;
 
+  assign drop_header  = header_held && !ring_in_valid;
   assign insert_start = outbound_valid && (insert_state == INSERT_IDLE) && (pass_count == 2'd0)
-                        && !in_data_word;
+                        && !header_seen;
   assign outbound_pop = insert_start;
-  assign pass_push    = ring_in_valid && ((insert_state != INSERT_IDLE) || insert_start || (pass_count != 2'd0));
-  assign pass_pop     = (insert_state == INSERT_IDLE) && !insert_start && (pass_count != 2'd0);
+  assign pass_push    = in_valid && ((insert_state != INSERT_IDLE) || insert_start || (pass_count != 2'd0));
+  assign pass_pop     = (insert_state == INSERT_IDLE) && !insert_start && (pass_count != 2'd0)
+                        && !(drop_header && (pass_count == 2'd1));
 
   always_ff @(posedge clk_ring) begin
     if (!ring_reset_n) begin
       insert_state   <= INSERT_IDLE;
       pass_count     <= 2'd0;
+      header_held    <= 1'b0;
       ring_out_valid <= 1'b0;
     end else begin
       if (insert_start) begin
@@ -196,12 +216,15 @@ module dsc_ring_node (
       end else begin
         insert_state <= INSERT_IDLE;
       end
-      if (pass_push && !pass_pop) begin
+      if (drop_header) begin
+        pass_count <= pass_count - (pass_pop ? 2'd2 : 2'd1);
+      end else if (pass_push && !pass_pop) begin
         pass_count <= pass_count + 2'd1;
       end else if (!pass_push && pass_pop) begin
         pass_count <= pass_count - 2'd1;
       end
-      ring_out_valid <= insert_start || (insert_state != INSERT_IDLE) || pass_pop || ring_in_valid;
+      header_held    <= pass_push && in_header;
+      ring_out_valid <= insert_start || (insert_state != INSERT_IDLE) || pass_pop || in_valid;
     end
   end
 
