@@ -44,6 +44,14 @@ module dsc_axi_checker (
   logic [56:0]  aw_payload;
   logic [144:0] w_payload;
 
+  // LANE ORDER
+  // The testbench cannot see the lanes' requests, so a test that keeps lanes waiting on a channel
+  // names them here with the lines that each still has to send (channel 0 AR, 1 AW).
+  int     order_lines [2][4];
+  bit     order_settling [2];            // the next address was chosen before the lanes waited
+  int     order_last [2];                // lane of the channel's previous address
+  int     order_checks [2];              // addresses taken while two or more lanes waited
+
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL %0t axi: %s", $realtime, text);
@@ -57,11 +65,52 @@ module dsc_axi_checker (
     if (burst != 2'd1) fail($sformatf("%s burst %0d, expected INCR", channel, burst));
   endfunction
 
+  // After reset the search starts at lane 0.
+  function automatic void clear_order();
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int lane = 0; lane < 4; lane++) order_lines[channel][lane] = 0;
+      order_settling[channel] = 0;
+      order_last[channel] = 3;
+    end
+  endfunction
+
+  function automatic void expect_waiting(int channel, int lines [4]);
+    order_lines[channel] = lines;
+    order_settling[channel] = 1;
+    order_checks[channel] = 0;
+  endfunction
+
+  // A lane that waits may be passed over only by lanes that come before it in the search from
+  // the lane after the previous one.
+  function automatic void check_order(int channel, int lane);
+    string name = (channel == 0) ? "AR" : "AW";
+    int first = -1;
+    int waiting = 0;
+    for (int step = 1; step <= 4; step++) begin
+      int candidate = (order_last[channel] + step) % 4;
+      if (order_lines[channel][candidate] > 0) begin
+        waiting++;
+        if (first < 0) first = candidate;
+      end
+    end
+    if (!order_settling[channel] && first >= 0) begin
+      if ((lane - order_last[channel] + 3) % 4 > (first - order_last[channel] + 3) % 4)
+        fail($sformatf("%s from lane %0d after lane %0d, while lane %0d waited", name, lane, order_last[channel],
+                       first));
+      if (waiting >= 2) order_checks[channel]++;
+    end
+    order_settling[channel] = 0;
+    if (order_lines[channel][lane] > 0) order_lines[channel][lane]--;
+    order_last[channel] = lane;
+  endfunction
+
   initial begin
     errors = 0;
     enabled = 0;
     cycles_in_reset = 0;
     cycles_out_of_reset = 0;
+    order_checks = '{0, 0};
+    clear_order();
   end
 
   always @(posedge clk) begin
@@ -74,6 +123,7 @@ module dsc_axi_checker (
       ar_held = 0;
       aw_held = 0;
       w_held = 0;
+      clear_order();
       if (enabled && cycles_in_reset > RESET_GRACE) begin
         if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0)
           fail("a valid is high while rst_n is low");
@@ -100,6 +150,7 @@ module dsc_axi_checker (
         fail("arvalid fell before arready");
       end
       ar_held = arvalid && !arready;
+      if (arvalid && arready) check_order(0, int'(arid[3:2]));
       ar_payload = {arid, araddr, arlen, arsize, arburst};
 
       // AW
@@ -113,7 +164,10 @@ module dsc_axi_checker (
       end
       aw_held = awvalid && !awready;
       aw_payload = {awid, awaddr, awlen, awsize, awburst};
-      if (awvalid && awready) aw_count++;
+      if (awvalid && awready) begin
+        aw_count++;
+        check_order(1, int'(awid[3:2]));
+      end
 
       // W follows its AW
       if (wvalid === 1'b1) begin

@@ -23,6 +23,7 @@
     real figure;
     real other;
     real upper;
+    int depth;
     u_ring.pass_percent = 20;
     u_pixel.valid_percent = 80;
     fill_buffers(READ_REGION);
@@ -33,9 +34,14 @@
     time_kernel(3, 1, 0, upper);
     check_counters("MAC kernel");
     $display("FIGURE macs_per_cycle %.2f", figure);
-    if (figure < 15.995) fail($sformatf("%.2f MACs a cycle, the specification's rate is 16", figure));
-    if (other < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on one pair", other));
-    if (upper < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on pair 1", upper));
+
+    // The rate holds from QUEUE_DEPTH 4 up. Builds at other depths name theirs.
+    if (!$value$plusargs("queue_depth=%d", depth)) depth = 4;
+    if (depth >= 4) begin
+      if (figure < 15.995) fail($sformatf("%.2f MACs a cycle, the specification's rate is 16", figure));
+      if (other < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on one pair", other));
+      if (upper < 15.995) fail($sformatf("%.2f MACs a cycle with both inputs on pair 1", upper));
+    end
     dump_buffer(2, 3, "MAC results");
   endtask
 
@@ -44,6 +50,46 @@
     if (u_memory.longest_beat_run < 8)
       fail($sformatf("%s: the longest run of back-to-back R beats was %0d, at least 8 were wanted", what,
                      u_memory.longest_beat_run));
+  endtask
+
+  // LANE ORDER ON AR AND AW
+  // The channel is held until every lane has filled its request slots, and then takes addresses on
+  // random cycles. A lane sends its next request well before its turn comes round again, so every
+  // lane with lines left waits at every choice.
+  task automatic lane_order(input int channel, input int ready_percent);
+    string what = (channel == 0) ? "AR lane order" : "AW lane order";
+    int lines [4] = '{64, 64, 64, 64};
+    plan_all_off();
+    kernel_first = 8 + channel;
+    kernel_iterations = 512;
+    if (channel == 0) begin
+      kernel_body = '{make_uop(OP_PASS, 3'd0, SRC_ZERO, SRC_ZERO, DST_NONE, 1, 0, 0, 0, 0)};
+      for (int l = 0; l < LANES; l++)
+        kernel_plan[l][0] = memory_read(READ_REGION + 40'h20_0000 + 40'(l * 'h1_0000), 64);
+      u_memory.ar_ready_percent = 0;
+    end else begin
+      kernel_body = '{make_uop(OP_ADD, SRC_IMM, SRC_ZERO, SRC_ZERO, DST_Q4, 0, 0, 0, 0, 16'h5A5A)};
+      for (int l = 0; l < LANES; l++) kernel_plan[l][2] = memory_write(4, next_write_region(4096), 64);
+      u_memory.aw_ready_percent = 0;
+    end
+    configure_kernel();
+    start_kernel();
+    wait_cycles(200);
+    u_axi_checker.expect_waiting(channel, lines);
+    if (channel == 0) u_memory.ar_ready_percent = ready_percent;
+    else u_memory.aw_ready_percent = ready_percent;
+    finish_kernel(what);
+    u_memory.ar_ready_percent = 100;
+    u_memory.aw_ready_percent = 100;
+
+    $display("%s: %s checked at %0d addresses with two or more lanes waiting", test_name, what,
+             u_axi_checker.order_checks[channel]);
+    if (u_axi_checker.order_checks[channel] < 4 * 64 - 8)
+      fail($sformatf("%s was checked at only %0d addresses", what, u_axi_checker.order_checks[channel]));
+    for (int l = 0; l < LANES; l++)
+      if (u_axi_checker.order_lines[channel][l] != 0)
+        fail($sformatf("%s: lane %0d sent %0d lines fewer than planned", what, l,
+                       u_axi_checker.order_lines[channel][l]));
   endtask
 
   task automatic test_bursts();
@@ -106,6 +152,8 @@
 
     dump_buffer(1, 3, "one-buffer results");
     dump_buffer(0, 3, "one-lane results");
+    lane_order(0, 50);
+    lane_order(1, 10);
   endtask
 
   // INDIRECT STREAMS
@@ -184,6 +232,72 @@
     end
     run_kernel("indirect stream 3 on index queue Q1");
     check_counters("indirect streams 2 and 3");
+    own_index_queue();
+  endtask
+
+  // S2 takes its one index word from Q2, its own data queue, where a MAC writes it once Q0 holds a
+  // word. The reference model has no stream indexed by its own queue, so the bench predicts this
+  // kernel itself. The NOPs keep the index pop well ahead of the pops of Q0.
+  task automatic own_index_queue();
+    bit [15:0] index = 16'h0025;
+    bit [39:0] data_line [LANES];
+    bit [39:0] index_base [LANES];
+    bit [39:0] out_line [LANES];
+    plan_all_off();
+    kernel_first = 40;
+    kernel_body = '{make_uop(OP_MAC, 3'd0, SRC_ZERO, SRC_IMM, 3'd2, 0, 0, 0, 0, index)};
+    repeat (12) kernel_body.push_back(make_uop(OP_NOP, SRC_ZERO, SRC_ZERO, SRC_ZERO, DST_NONE, 0, 0, 0, 0, 0));
+    repeat (8) kernel_body.push_back(make_uop(OP_PASS, 3'd0, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0));
+    kernel_iterations = 1;
+    for (int l = 0; l < LANES; l++) begin
+      data_line[l] = READ_REGION + 40'h60_0000 + 40'(l * 'h1000);
+      index_base[l] = READ_REGION + 40'h100_0000 + 40'(l * 'h10_0000);
+      out_line[l] = next_write_region(64);
+      kernel_plan[l][0] = memory_read(data_line[l], 1);
+      kernel_plan[l][2] = indirect_read(index_base[l], 8, 2, 1);
+      kernel_plan[l][3] = memory_write(4, out_line[l], 1);
+    end
+    configure_kernel();
+    u_memory.clear_logs();
+    u_command.push(make_start(kernel_first, kernel_first + kernel_body.size() - 1, kernel_iterations));
+    kernels_run++;
+    u_command.wait_kernel(20000, kernel_cycles);
+
+    // lines and output words
+    for (int l = 0; l < LANES; l++) begin
+      bit [39:0] expected [STREAMS] = '{data_line[l], 0, index_base[l] + (40'(index) << 8), out_line[l]};
+      for (int s = 0; s < STREAMS; s++) begin
+        bit [39:0] log [$];
+        int lines = (s == 1) ? 0 : 1;
+        if (s == 3) log = u_memory.aw_log[4 * l + s];
+        else log = u_memory.ar_log[4 * l + s];
+        if (log.size() != lines || (lines == 1 && log[0] != expected[s]))
+          fail($sformatf("own index queue: lane %0d stream %0d moved %0d lines, first at 0x%0h, expected %0d at 0x%0h",
+                         l, s, log.size(), log.size() > 0 ? log[0] : 40'h0, lines, expected[s]));
+      end
+      if (u_memory.aw_log[4 * l].size() + u_memory.aw_log[4 * l + 1].size() + u_memory.aw_log[4 * l + 2].size() +
+          u_memory.ar_log[4 * l + 3].size() != 0)
+        fail($sformatf("own index queue: lane %0d sent a request on an ID with no stream in that direction", l));
+      for (int w = 0; w < 8; w++) begin
+        bit [36:0] source = 37'(data_line[l] >> 3) + 37'(w);
+        bit [36:0] target = 37'(out_line[l] >> 3) + 37'(w);
+        if (u_memory.peek(target) !== model.read_memory(source))
+          fail($sformatf("own index queue: lane %0d output word %0d is 0x%016h, expected 0x%016h", l, w,
+                         u_memory.peek(target), model.read_memory(source)));
+        model.write_memory(target, model.read_memory(source));
+      end
+
+      // model state after the kernel
+      model.retired[l] = 32'(kernel_body.size());
+      model.lane_error[l] = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        model.moved[l][s] = (s == 0 || s == 3) ? 16'd8 : 16'd0;
+        model.moved_exact[l][s] = (s != 2);
+        if (s != 1)
+          for (int w = 0; w < BUFFER_WORDS; w++) model.buffer_known[l][s][w] = 0;
+      end
+    end
+    check_counters("own index queue");
   endtask
 
   // LONG OUTPUT
@@ -588,6 +702,19 @@
     for (int l = 0; l < LANES; l++) kernel_plan[l][3] = memory_write(4, next_write_region(768), 12);
     run_kernel("addends from Q0 and Q1");
     check_counters("addends from Q0 and Q1");
+
+    // refills that start on an odd word, on both pairs, copied in order to memory
+    plan_all_off();
+    kernel_first = 30;
+    kernel_body = '{make_uop(OP_PASS, 3'd0, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0),
+                    make_uop(OP_PASS, 3'd1, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0),
+                    make_uop(OP_PASS, 3'd2, SRC_ZERO, SRC_ZERO, DST_Q4, 1, 0, 0, 0, 0)};
+    kernel_iterations = 64;
+    plan_stream(0, resident_read(1, 1, 64));
+    plan_stream(1, resident_read(37, 1, 64));
+    plan_stream(2, resident_read(201, 1, 64));
+    for (int l = 0; l < LANES; l++) kernel_plan[l][3] = memory_write(4, next_write_region(1536), 24);
+    run_kernel("refills from odd words");
     dump_buffer(2, 3, "bypass results");
   endtask
 
@@ -708,7 +835,6 @@
   task automatic test_ring_reset();
     longint latency;
     u_ring.pass_percent = 60;
-    u_ring.safe_data = 1;
     fill_buffers(READ_REGION);
 
     // a ring reset while a kernel runs and accesses are under way
@@ -750,7 +876,9 @@
     u_command.wait_sent();
     for (int l = 0; l < LANES; l++) check_lane_register(l, 8 * 2 + REG_BASE_LO, "after both resets");
 
-    // resets at each cycle of a ring write, in steps of one ring cycle plus a shifting clk phase
+    // resets at each cycle of a ring write, in steps of one ring cycle plus a shifting clk phase,
+    // on an otherwise idle ring so that the request and its response each meet some reset
+    u_ring.pass_percent = 0;
     begin
       longint first = u_ring.ring_cycle;
       ring_write(0, REG_BASE_LO, 32'h11);
@@ -798,6 +926,41 @@
         end
       end
     $display("%s: a ring write takes %0d ring cycles", test_name, latency);
+    ring_reset_in_train();
+
+    // every word of a frame met by a ring reset on both sides of the node
+    $display("%s: ring resets began on %0d idle cycles, %0d headers and %0d data words, ended on %0d, %0d and %0d",
+             test_name, u_ring.reset_on[0], u_ring.reset_on[1], u_ring.reset_on[2], u_ring.release_on[0],
+             u_ring.release_on[1], u_ring.release_on[2]);
+    $display("%s: ring resets cut %0d responses, %0d requests and %0d passing frames after the header", test_name,
+             u_ring.cut_responses, u_ring.cut_requests, u_ring.cut_passing);
+    $display("%s: ring resets came right after %0d whole responses and %0d whole passing frames, %0d late responses",
+             test_name, u_ring.whole_responses, u_ring.whole_passing, u_ring.late_responses);
+    if (u_ring.reset_on[1] == 0 || u_ring.reset_on[2] == 0)
+      fail("the ring resets did not begin on both a header and a data word at ring_in");
+    if (u_ring.release_on[1] == 0 || u_ring.release_on[2] == 0)
+      fail("the ring resets did not end on both a header and a data word at ring_in");
+    if (u_ring.cut_responses == 0 || u_ring.whole_responses == 0)
+      fail("the ring resets did not come both after the header and after the data word of a response");
+    if (u_ring.cut_passing == 0 || u_ring.whole_passing == 0)
+      fail("the ring resets did not come both after the header and after the data word of a passing frame");
+  endtask
+
+  // Ring resets that start and end at each word of a train of passing frames, with the frames on
+  // both sides of the node. Frames start at cycles 0 to 28 of every 32, the header at even cycles.
+  task automatic ring_reset_in_train();
+    u_ring.pass_percent = 100;
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] value = 32'h4000_0000 + k;
+      do begin
+        @(posedge clk_ring);
+        #1;
+      end while (u_ring.ring_cycle % 32 != 4 + k % 4);
+      ring_reset(8);
+      ring_write(0, REG_BASE_LO, value);
+      expect_register(0, REG_BASE_LO, value, "BASE_LO after a ring reset in a train of frames");
+    end
+    u_ring.pass_percent = 0;
   endtask
 
   // RANDOM KERNELS
