@@ -52,6 +52,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# LANE TESTBENCH
+# The directed protocol tests drive dsc_lane at its own ports.
+[[extra_bench]]
+top = "dsc_lane_tb"
+files = ["model/dsc_model_pkg.sv", "tb/lane/dsc_lane_fabric_agent.sv", "tb/lane/dsc_lane_tb.sv"]
+inc = ["tb/lane"]
+timescale = "1ns/1ps"
+defines = []
+plusargs = [
+  "+test=fill_against_refill",
+  "+test=reservation",
+  "+test=short_write",
+  "+test=resident_after_commit",
+  "+test=odd_neighbor",
+  "+test=reads_against_commits",
+  "+test=commits_wait_drain",
+]
+
 # POWER
 # The lane is tested where it stands in the core, and its activity comes
 # from the bench's sustained workload.
