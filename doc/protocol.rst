@@ -361,3 +361,88 @@ back against the reference model.
        resident S0. Withhold ``fab_wd_credit`` until the buffer and the output queue are full,
        then return one credit every 4 cycles.
      - The kernel completes and every written word equals the source.
+
+Late change
+-----------
+
+The late change is made as a patch on the frozen design (plan, section Late change), and the
+pipeline model follows the patched RTL through its own patch. A read now stands for a refill or a
+drain as the lane makes it. It takes a first word and, optionally, the next word, which lies in the
+other SRAM of the pair and may lie in the next row. At four words a buffer every pair of an even and
+an odd word is such a pair, so every stride is covered. The words that a read takes are exactly the
+words that it uses, as in the lane, and a drain is a read of both words of one row.
+
+The rule is modelled exactly as the RTL compares. A read waits while a pending commit of its pair
+targets its buffer and the row of its first word, or the row of its second word when it takes one.
+The old ``STALL_MATCH`` 1 (the first word alone) is kept, and ``STALL_MATCH`` 3 compares only the
+row of the first word, which misses the second row of a read that crosses a row boundary. The
+starvation bound now counts every cycle in which the rule's compare matches, since those are the
+waits that the rule makes. The pipeline run takes about 270 s, so the time limit is raised to 600 s.
+The whole set takes about 10 minutes.
+
+.. list-table:: Runs of the patched pipeline model (two threads)
+   :header-rows: 1
+
+   * - Variant
+     - Switch
+     - Result
+     - Trace
+     - States
+     - Time
+   * - ``pipeline``
+     - ``STALL_MATCH`` 2
+     - no error
+     - none
+     - 113,637
+     - 270 s
+   * - ``pipeline_no_stall``
+     - ``STALL_MATCH`` 0
+     - read returned a stale word
+     - 4 cycles
+     - 2,138
+     - below 1 s
+   * - ``pipeline_no_stall_no_hold``
+     - ``STALL_MATCH`` 0, ``HOLD_RUN`` 0
+     - read returned a stale word
+     - 5 cycles
+     - 2,696
+     - below 1 s
+   * - ``pipeline_word_stall``
+     - ``STALL_MATCH`` 1
+     - read returned a stale word
+     - 6 cycles
+     - 3,315
+     - below 1 s
+   * - ``pipeline_first_row``
+     - ``STALL_MATCH`` 3
+     - read returned a stale word
+     - 3 cycles
+     - 7,296
+     - 1 s
+   * - ``pipeline_read_first``
+     - ``COMMIT_FIRST`` false
+     - read held by pending commits too long
+     - 12 cycles
+     - 169,007
+     - 116 s
+   * - ``pipeline_space_late``
+     - ``SPACE_FIRST`` false
+     - read held by pending commits too long
+     - 12 cycles
+     - 197,012
+     - 173 s
+
+The rule holds at the modelled size with the lane's compare, and both rows of a read that crosses a
+row boundary must be compared. Because a lane read takes only the words that it uses, a compare of
+each word taken would also be safe. The row compare is the one that was specified, and it needs
+seven bits a compare instead of eight.
+
+The frozen RTL already keeps the commit behind the drain. A memory write stream passes a word to the
+commit unit only while its free-word count is above zero, and that count gets a row back only after
+the row's drain has been granted. Within a kernel only a buffer's own stream reads or writes it, and
+``END`` retires only with no commit pending, so in the lane no read meets a pending commit on its
+rows. The rule closes the order that the interface specification left free, and the testbench's
+runs show no hold.
+
+The patched model still leaves out six of the eight table entries, the other pair, commits written
+two at a time, fill runs longer than two cycles and more than one read waiting at the grant point.
