@@ -1,28 +1,86 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places two Dihing-DSC cores. The ports and the protocols are
-in :doc:`interface`, and the floorplan and grid in :doc:`floorplan`.
+Dihing-DSC is delivered as one hard macro, ``dsc_core``, of 397.872 x 193.32 um in ASAP7, frozen with the
+RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``dsc_lane`` (172.8 x 88.56
+um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
+two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Placement and pins
-------------------
+Every measured figure below names its run. Today that is signoff-2, whose layouts, parasitics and
+reports are the ones handed off. Where a figure comes from ``make handoff`` rather than from sign-off
+itself, it was measured on the files of that run. Figures at the typical corner rest on the SRAMs'
+typical-only model and are marked as estimates.
 
-- The core is a hard macro of 397.872 x 193.32 um, frozen with the RTL (plan, section RTL freeze).
-- The AXI4, command and ring ports are on the north edge over about 92 um around the spine, on M5
-  above the spine and M7 over the lanes. ``clk`` and ``rst_n`` are on the north edge too.
-- The pixel-tile bus enters on the west edge and leaves on the east edge at the height of the channel
-  between the north and south lanes, on M4 and M6. Bit *n* of ``pix_in_data`` and of
-  ``pix_out_data`` sit at the same height. The order is the file ``flow/dsc_core/pixel_pins.txt``, one
-  pair a line from south to north, and ``make core-pin-order`` holds the layout to it.
-- The test ports are on the south edge under the spine.
-- Signals use M1 to M7. M8 and M9 carry only the power mesh, so the SoC's routing above the core is
-  free on M8 and M9 apart from the mesh and its bumps.
+Outline and pins
+----------------
 
-Timing budgets
---------------
+- The AXI4, command and ring ports are on the north edge over 92.4 um around the spine (x = 159.8 to
+  252.1 um), on M5 above the spine and M7 over the lanes. ``clk``, ``clk_ring``, ``rst_n`` and
+  ``rst_ring_n`` are on the north edge too.
+- The pixel-tile bus enters on the west edge and leaves on the east edge (see below).
+- The test ports (``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``) are on the south
+  edge under the spine, on M5.
+- Signals use M1 to M7. M8 and M9 carry only the power mesh, so SoC routing over the core is free on M8
+  and M9 apart from the mesh and its bumps.
+
+Pixel bus pass-through
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bus passes straight through the core in three register stages and never enters a lane. Each input
+``pix_in_X`` sits on the west edge at exactly the height and on the layer of its output ``pix_out_X`` on
+the east edge, so the bus can run straight on from one core to the next. The pairs rise from south
+to north in the order of ``flow/dsc_core/pixel_pins.txt``: data bits 0 to 255, then ``last``, then
+``valid``. The pin-order check (``make core-pin-order``, and again on the final DEF in ``make handoff``)
+fails when a pair differs in height or layer, when the order does not rise, or when a port is missing
+or listed twice. On the final layout of signoff-2 all 258 pairs match.
+
+.. list-table:: Pixel pin pairs on both edges (signoff-2, final DEF)
+   :header-rows: 1
+
+   * - Pairs
+     - Layer
+     - Height (um)
+   * - data 0 to 39
+     - M6
+     - 85.200 to 91.216
+   * - data 40 to 218
+     - M4 and M6 interleaved, 113 on M4
+     - 91.260 to 102.012
+   * - data 219 to 255, ``last``, ``valid``
+     - M6
+     - 102.032 to 107.920
+
+The M4 pins lie within the channel band between the north and south lanes, and the M6 pins run over the
+channel and over the lanes' edges on either side of it. The exact position of every pair is in the hand-off file ``dsc_core_pixel_pins.tsv``.
+
+Clocks and resets
+-----------------
+
+- ``clk`` is 900 MHz (1.111 ns) and ``clk_ring`` 100 MHz, asynchronous to each other. In the shift mode
+  both run at 100 MHz.
+- ``rst_n`` must be held low for at least 64 ``clk`` cycles and ``rst_ring_n`` for at least 8
+  ``clk_ring`` cycles. Both may be asserted and released at any time, without regard to the clocks.
+- ``rst_n`` is also the reset of the AXI4 interface. The network interface on the other side must be
+  reset by the same signal, so that no transaction survives a core reset.
+- ``rst_ring_n`` must reset the whole ring, the master and every node together (interface
+  specification, section Register ring).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
+35,668 flops of both levels the late rising arrival of ``clk`` runs from 372.5 to 430.8 ps at SS (mean
+393.4 ps) and from 219.4 to 250.3 ps at FF (mean 231.6 ps) (flat timing, signoff-2). The mean
+insertion of ``clk_ring`` is 174.3 ps at SS (sign-off of the top, signoff-2). Use these figures rather
+than the clock-tree arcs of the core's Liberty views, which OpenSTA takes from the lanes' clock pins
+and not from the registers (for ``clk`` at SS, 78.7 ps early and 81.9 ps late on the rising edge).
+
+Top budgets
+-----------
 
 The core was closed against these outside delays, counted from the mean clock arrival at the port
-registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port:
+registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port. Every input is captured
+in a flop and every output comes from a flop, so the budgets do not chain through the core.
 
 .. list-table::
    :header-rows: 1
@@ -40,19 +98,214 @@ registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port:
    * - Test, shift mode at 100 MHz
      - 5 ns
 
-Every input is captured in a flop and every output comes from a flop, so the budgets do not chain
-through the core. The pixel bus's three stages inside the outline are counted on by both neighbours.
-
-Clocks and resets
+Partition budgets
 -----------------
 
-- ``clk`` is 900 MHz and ``clk_ring`` 100 MHz, asynchronous to each other.
-- ``rst_n`` must be held low for at least 64 ``clk`` cycles and ``rst_ring_n`` for at least 8
-  ``clk_ring`` cycles. Both may be asserted and released at any time, without regard to the clocks.
-- ``rst_n`` is also the reset of the AXI4 interface. The network interface on the other side must be
-  reset by the same signal, so that no transaction survives a core reset.
-- ``rst_ring_n`` must reset the whole ring, the master and every node together (see the interface
-  specification, section Register ring).
+Every functional port of the lane is registered on both sides of its edge. The outside (the spine's
+port register and the wire to the lane pin) takes 55% of the period, 611 ps, and the inside 45%, 500
+ps, which covers a clock-to-output and the wire from a register beside the pin. The scan ports keep the
+same budget in the functional mode. In the shift mode every lane port takes 5 ns of the 10 ns period,
+and the lane's worst shift setup slack is +4,627 ps (signoff-2).
+
+The table gives, for each port group, the worst slack that the lane's sign-off measured on the inside
+share: input paths from the pin to the first register, output paths from the last register to the pin.
+``make handoff`` prints the same table from the sign-off run's timing reports.
+
+.. list-table:: Lane port groups, functional mode, worst slack in ps (lane sign-off, signoff-2)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Ports
+     - Outside / inside
+     - Setup SS
+     - Setup TT (estimate)
+     - Setup FF
+     - Hold SS
+     - Hold TT (estimate)
+     - Hold FF
+   * - ``uop_*``
+     - in
+     - 65
+     - 611 / 500
+     - +285.6
+     - +339.5
+     - +365.8
+     - +55.1
+     - +32.8
+     - +22.2
+   * - ``uop_*``
+     - out
+     - 2
+     - 611 / 500
+     - +339.5
+     - +381.7
+     - +406.7
+     - +86.9
+     - +56.5
+     - +39.3
+   * - ``fab_*``
+     - in
+     - 138
+     - 611 / 500
+     - +253.3
+     - +320.2
+     - +353.1
+     - +33.0
+     - +27.3
+     - +22.0
+   * - ``fab_*``
+     - out
+     - 167
+     - 611 / 500
+     - +126.9
+     - +211.4
+     - +259.5
+     - +83.2
+     - +55.8
+     - +39.3
+   * - ``cfg_*``
+     - in
+     - 40
+     - 611 / 500
+     - +264.0
+     - +327.2
+     - +357.4
+     - +55.1
+     - +32.8
+     - +22.3
+   * - ``cfg_*``
+     - out
+     - 33
+     - 611 / 500
+     - +290.0
+     - +347.4
+     - +381.0
+     - +84.6
+     - +56.6
+     - +40.2
+   * - ``rst_n``
+     - in
+     - 1
+     - 611 / 500
+     - +279.7
+     - +338.6
+     - +366.5
+     - +66.3
+     - +39.8
+     - +25.9
+   * - ``scan_in``
+     - in
+     - 4
+     - 611 / 500
+     - +277.4
+     - +331.7
+     - +360.9
+     - +47.5
+     - +29.7
+     - +20.1
+   * - ``scan_out``
+     - out
+     - 4
+     - 611 / 500
+     - +177.9
+     - +246.9
+     - +284.1
+     - +113.7
+     - +75.2
+     - +53.3
+
+The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
+The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
+SS. Across both levels the port registers sit within 20.6 ps of the mean arrival at SS, against 55.6
+ps allowed (flat timing, signoff-2).
+
+Clock insertion at the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree reaches each lane's ``clk`` pin early, by the insertion of the lane's own tree, so that
+the lane's port registers are clocked with the spine's port registers beside it. The table gives, for
+each lane, the insertion that the top leaves for the lane: the mean rising arrival at the spine's 447
+port registers of that lane less the arrival at the lane's ``clk`` pin, both taken midway between early
+and late. Below it is the insertion that the lane has, from its timing views (the spread of its
+clock-tree arcs) and from its sign-off (the mean at its registers).
+
+.. list-table:: Insertion in ps (make handoff on the layouts of signoff-2, OpenROAD)
+   :header-rows: 1
+
+   * - Lane
+     - Pin arrival SS, early to late
+     - Left for the lane, SS
+     - Left for the lane, TT (estimate)
+     - Left for the lane, FF
+   * - ``u_lane0``
+     - 75.0 to 84.5
+     - 269.8
+     - 197.5
+     - 155.9
+   * - ``u_lane1``
+     - 76.3 to 86.0
+     - 264.8
+     - 192.9
+     - 151.8
+   * - ``u_lane2``
+     - 74.8 to 84.3
+     - 267.6
+     - 195.1
+     - 153.2
+   * - ``u_lane3``
+     - 75.9 to 85.7
+     - 264.8
+     - 191.7
+     - 149.9
+   * - lane view, rising clock-tree arcs
+     -
+     - 227.1 to 293.0
+     - 170.9 to 213.9
+     - 135.7 to 168.5
+   * - lane sign-off, mean at the registers
+     -
+     - 254.8
+     - 189.1
+     - 151.3
+
+At SS the lanes' mean sits 10 to 15 ps ahead of the spine's port registers, at FF within 5 ps. A lane
+with more insertion than the top leaves for it clocks its port registers later than the spine's by the
+difference, which comes out of the setup slack of the lane's outputs and the hold slack of its inputs.
+Note that the top's own clock report from the layout flow counts the lanes' clock pins as sinks of its
+tree, so its skew figures hold this insertion and not a skew between registers.
+
+Power and IR drop
+-----------------
+
+The core's grid ends in an M8 and M9 mesh of 1.6 um straps at a 7.2 um pitch. Sign-off feeds it from an
+assumed bump array of 50 um pitch for each rail, the rails offset by 25 um, each bump a 16 um pad with a
+source point on every M9 strap under it. The drops below hold for that array.
+
+The static IR limit of 3% is shared between the levels, because their drops add. Both drops are taken
+at the power of the workload at TT with the SRAMs' typical-only model, so they are estimates.
+
+.. list-table:: Static IR drop (signoff-2)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - Lane
+     - 0.5%
+     - 0.308% (2.16 mV)
+     - 0.271%
+   * - Top
+     - 2.5%
+     - 1.851% (12.95 mV, at the sequencer SRAM)
+     - 1.832%
+   * - Sum (``make checks-ir``)
+     - 3%
+     - 2.159%
+     -
+
+The workload draws 36.2 mW in a lane and 163.2 mW in the whole core (sign-off power at TT, estimate).
 
 Ring master
 -----------
@@ -61,18 +314,65 @@ The ring master must keep one request outstanding to each core, resend a refused
 taken request whose response has not come within 128 ring cycles, and leave at least two idle ring
 cycles in every 32.
 
-Power
------
-
-The core's grid ends in an M8 and M9 mesh of 1.6 um straps at a 7.2 um pitch. The IR-drop budget
-assumes a bump array of 50 um pitch for each rail, the rails offset by 25 um, each bump a 16 um pad. Its
-17 SRAMs draw about 5 mW each.
-
 Hand-off views
 --------------
 
-The hand-off consists of the signed-off top and lane databases, the partition budgets (this document
-and the lane's port budget in :doc:`plan`), the pixel pin order, and the GDS, LEF, Liberty for each
-corner, netlist, SPEF and SDC of both levels. Today the lane's LEF and Liberty views are built
-(``make lane-abstract``) and the top's views are not. The design is not yet signed off, and the README
-lists what is open.
+``make handoff`` (``FLOW_THREADS`` sets the threads) writes one folder a design under
+``build/handoff``, and a manifest ``build/handoff/MANIFEST.tsv`` that names, for every file, its
+content, the make target and run that made it, the sign-off records that list the same file, its size
+and its SHA-256. Each folder also holds its own manifest. The target fails on any missing or empty
+input, and on a GDS or lane view that differs from the file that its sign-off run passed.
+``make handoff-faults`` shows each of these failures on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+   * - ``dsc_lane/dsc_lane.gds``, ``dsc_core/dsc_core.gds``
+     - layout (the top's with the lanes merged)
+     - ``lane-final``, ``core-final``
+   * - ``dsc_lane/dsc_lane.lef``
+     - abstract of the lane
+     - ``lane-abstract`` (``6_final``)
+   * - ``dsc_core/dsc_core.lef``
+     - abstract of the core, every used layer blocked apart from the pins
+     - ``handoff``, layout tool on the final database
+   * - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - timing views at SS, TT (estimate) and FF, functional mode
+     - lane: ``lane-abstract``; core: ``handoff``, OpenROAD with the lanes as macros with their views
+   * - ``*.v``
+     - final netlist (the core's with the four lanes as instances)
+     - ``lane-final``, ``core-final``
+   * - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef``
+     - parasitics for SS, TT and FF
+     - sign-off's own extraction
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - constraints per mode
+     - ``handoff``, OpenSTA
+   * - ``dsc_core/dsc_core_pixel_pins.tsv``
+     - pixel pin pairs, layer and height on both edges
+     - ``handoff``
+
+Each Liberty view of the core is written in a session of its own, from the final DEF, that corner's cell
+libraries, the lanes' view of the same corner and the SPEF of that corner, because several corners in
+one session give the fast view the slow delays. The constraints of those sessions are the functional SDC
+without ``set_driving_cell``, which would otherwise be counted into every arc from the clock port. The
+lane's views were made the same way (``make lane-abstract LANE_ABSTRACT_STAGE=6_final``), but on the
+SPEF that the layout flow extracted, so the lane's views and its handed-off SPEF come from two
+extractions of the same layout.
+
+We take the parasitics from sign-off rather than extract them again. The platform has one set of
+extraction rules, so the three SPEF files of a level are the same file, as their SHA-256 in the manifest
+shows. The hand-off's sessions check that every SPEF annotates every loaded net of its design.
+
+The SDC files are the project's constraints read against the final tree at SS and written back by
+OpenSTA, so that every port budget refers to a register clock pin near the mean arrival and the file
+needs no sourced helper. Read on the handed-off netlist and SPEF at SS, they give the lane setup +55.0 ps
+and hold +29.5 ps, as its sign-off did, and the core +152.4 ps and +19.5 ps against +152.3 ps and +19.5 ps
+at its sign-off (signoff-2).
+
+The views of the late change come from ``make handoff-eco`` into ``dsc_lane_eco`` and ``dsc_core_eco``,
+once ``lane-eco``, ``core-eco`` and their sign-off runs have made their inputs. Until then the target
+stops and names every missing file. ``HANDOFF_ECO_RUN`` must name the sign-off run of the late change.
