@@ -12,6 +12,9 @@ synth_log_check = grep -E 'FLOW-040|PROOF-001' $(1) && ! grep -H -E '\[SDC-[0-9]
 PNR_EXE := /usr/local/bin/laypnr
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Settings of the layout tool's own that the top's placement hook sources.
+LAYOUT_TOOL_SETTINGS = $(CURDIR)/$(TOOLS_DIR)/layout_settings.tcl
+
 # $(call pnr_cts_args,BUFFERS,SKEW) gives the clock tree options. The tree
 # builder trades skew for slack unless -max_skew bounds it (ps).
 pnr_cts_args = -sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)
