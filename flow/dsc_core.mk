@@ -53,7 +53,8 @@ CORE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(CORE_DONT_USE)' CORE_NETLIST=$(CORE_NETLIST) \
   CORE_LANE_LEF=$(CORE_LANE_LEF) CORE_LANE_LIB_SLOW=$(CORE_LANE_LIB_SLOW) CORE_LANE_LIB_FAST=$(CORE_LANE_LIB_FAST) \
   CORE_LANE_GDS=$(CORE_LANE_GDS) \
-  CORE_DIE_AREA='$(CORE_DIE_AREA)' CORE_CORE_AREA='$(CORE_CORE_AREA)'
+  CORE_DIE_AREA='$(CORE_DIE_AREA)' CORE_CORE_AREA='$(CORE_CORE_AREA)' \
+  LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
 
 # STAGE KEYS
 CORE_LANE_VIEWS = $(CORE_LANE_LEF) $(CORE_LANE_LIB_SLOW) $(CORE_LANE_LIB_FAST)
@@ -63,7 +64,7 @@ CORE_KEY_FLOORPLAN := $(call stage_key,$(CORE_KEY_SYNTH),$(CORE_CONFIG) $(CORE_F
   flow/scripts/core_floorplan.tcl flow/scripts/core_scan_swap.tcl flow/scripts/core_macros.tcl flow/scripts/core_pins.tcl \
   flow/scripts/core_pdn.tcl,$(CORE_DIE_AREA))
 CORE_KEY_PLACE := $(call stage_key,$(CORE_KEY_FLOORPLAN),flow/scripts/core_place.tcl flow/scripts/core_scan_stitch.tcl \
-  flow/scripts/core_report.tcl,)
+  flow/scripts/core_report.tcl $(LAYOUT_TOOL_SETTINGS),)
 
 CORE_STAMP_SYNTH = $(CORE_STAMPS)/synth.$(CORE_KEY_SYNTH)
 CORE_STAMP_FLOORPLAN = $(CORE_STAMPS)/floorplan.$(CORE_KEY_FLOORPLAN)
@@ -139,7 +140,8 @@ CORE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 CORE_CLOCK_SKEW ?= 30
 CORE_TREE_FLOW = $(CORE_FLOW) CTS_ARGS='$(call pnr_cts_args,$(CORE_CLOCK_BUFFERS),$(CORE_CLOCK_SKEW))'
 
-CORE_KEY_CTS := $(call stage_key,$(CORE_KEY_PLACE),flow/scripts/core_pre_cts.tcl flow/scripts/core_post_cts.tcl,$(CORE_CLOCK_BUFFERS) \
+CORE_KEY_CTS := $(call stage_key,$(CORE_KEY_PLACE),flow/scripts/core_pre_cts.tcl flow/scripts/core_post_cts.tcl \
+  flow/scripts/core_scan_stitch.tcl,$(CORE_CLOCK_BUFFERS) \
   $(CORE_CLOCK_SKEW) $(call pnr_cts_args,,))
 CORE_STAMP_CTS = $(CORE_STAMPS)/cts.$(CORE_KEY_CTS)
 
@@ -152,7 +154,7 @@ $(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
 
 # ROUTING
 # Global route with repair, detailed route with antenna repair, then fill cells in every row.
-CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),,)
+CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl,)
 CORE_STAMP_ROUTE = $(CORE_STAMPS)/route.$(CORE_KEY_ROUTE)
 
 core-route: $(CORE_STAMP_ROUTE)

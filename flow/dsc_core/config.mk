@@ -58,6 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps, as in the lane, because flat timing reads hold a few picoseconds worse.
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(CORE_SCRIPTS)/core_global_route.tcl
+
 # ROUTING LAYERS
 # Signals and the clock stay on M7 and below. M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2

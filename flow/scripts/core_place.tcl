@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# LAYOUT TOOL SETTINGS
+# Kept in the database, so they hold for every later stage.
+source $::env(LAYOUT_TOOL_SETTINGS)
+
 # PORT BUFFERS
 # The flow's own port buffering is off, because it comes after this hook and its buffers could not join the
 # pixel fences. This hook runs before the flow reads its list of cells not to use, so the buffer is named:
@@ -174,8 +178,10 @@ foreach lane $lanes {
 # PIXEL PIPELINE
 # The three stages of the pixel-tile bus sit in the channel rows at its west mouth, in the spine and at its
 # east mouth. All 258 bits cross the channel at each fence's edge, so the fences are filled to only 35% to
-# leave the wires tracks between the cells' pins. The west fence is filled to 20%, because its input
-# registers need four or five hold buffers a bit at the fast corner and these must stand beside them. The
+# leave the wires tracks between the cells' pins. The mouth fences are filled to 20%: the west one because
+# its input registers need four or five hold buffers a bit at the fast corner and these must stand beside
+# them, the east one because every bit enters it from the spine and leaves it for its pin within the
+# channel's height, and at 35% its west end overflowed the global routes by 189 tracks. The
 # mouth fences take the port buffers too, which would otherwise pile up at the fence's inner edge and double
 # the wiring across it.
 set channel_lo 1e9
@@ -192,7 +198,7 @@ foreach lane $lanes {
   }
 }
 lassign [rows_within $core_llx $channel_lo $core_urx $channel_hi] row_west row_lo row_east row_hi
-set pixel_density {u_pix_west 0.20 u_pix_spine 0.35 u_pix_east 0.35}
+set pixel_density {u_pix_west 0.20 u_pix_spine 0.35 u_pix_east 0.20}
 set port_buffers [dict create u_pix_west {} u_pix_spine {} u_pix_east {}]
 foreach bterm [$block getBTerms] {
   switch -glob [$bterm getName] {

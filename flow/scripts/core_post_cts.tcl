@@ -59,6 +59,13 @@ utl::info FLW 223 "[$store getName] clocked from [$parent getName], beside [$lea
 global_connect
 detailed_placement
 
+# SCAN CHAINS
+# The chains are stitched again by leaf clock net, so that neighbours share a leaf. Stitched before the
+# tree, by place alone, 3,541 scan inputs needed 4,526 hold buffers for shift (run core-route-3).
+source $::env(CORE_SCRIPTS)/core_scan_stitch.tcl
+global_connect
+detailed_placement
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the constraints are read again before timing repair.
