@@ -333,7 +333,9 @@ The outlines are frozen with the RTL:
 Open points
 -----------
 
-- The seven directed lane tests that the protocol models give (:doc:`protocol`, section Directed
-  tests) are not yet in the testbench as directed tests.
-- The testbench does not see the round-robin order between lanes on AR and AW, and runs only
-  ``QUEUE_DEPTH`` 4.
+- The late change's hold cannot be reached from the lane's ports, because within a kernel only a
+  buffer's own stream reads it and ``END`` waits for an empty pending table. Its directed test
+  (``make lane-read-after-write``) therefore holds ``END``'s wait off from inside the lane, and runs
+  outside sign-off's testbench.
+- The lane order on AR and AW is checked only while every lane has lines waiting (``test=bursts``).
+- ``QUEUE_DEPTH`` 2 and 8 are run by ``make bench-depths``, outside sign-off, which runs depth 4.

@@ -286,13 +286,19 @@ Register ring node
 
 The ring half decodes each word as it arrives and sends it on from ``ring_out_data`` one ring cycle
 later. To keep that single cycle, ``ring_in_*`` passes the frame logic (about eight gates) before its
-first flop, which the 5 ns budget of the ring ports allows. A word is a data word when the word before it was a header. A pending request with a hop
+first flop, which the 5 ns budget of the ring ports allows. Out of a ring reset ``frame_aligned`` is
+clear and ``ring_in`` is ignored until one idle ring cycle has been seen. A word is a data word when the
+word before it was a header. A pending request with a hop
 count above zero leaves with the count one less. A pending request with hop zero is taken when the
 crossing is out of reset and the inbound FIFO has room, and refused otherwise. The header of a taken
 request is kept, and its data word is written into the inbound FIFO with it.
 
-A response is inserted only with the pass buffer empty and the incoming word not a data word, which
-puts it on a frame boundary. Its header goes out from the FIFO entry and its data word from
+A response is inserted only with the pass buffer empty, the incoming word not a data word and the
+word before it not a header, which puts it on a frame boundary and never directly behind a header that
+an idle cycle cut off. ``header_held`` marks a header as the newest word of the pass buffer. When an
+idle cycle follows it, the header is an incomplete frame and is dropped from the buffer, so that the
+buffer cannot close it up behind another word. The interface specification gives the rule (section
+Register ring, Framing and ring resets). Its header goes out from the FIFO entry and its data word from
 ``response_data`` in the next cycle. Words that arrive meanwhile enter the 2-word pass buffer, which
 then sends one word a cycle and empties in idle ring cycles. A frame is delayed by at most two extra
 ring cycles, and frames keep their order.
