@@ -40,12 +40,15 @@ readme-picture: core-picture lane-final
 	convert $(LANE_PICTURES)/final.png -resize 860x doc/images/dsc_lane.png
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout: the lane to GDS and its views, the lane's whole run,
-# the top on those views, the top's whole run, then the project's own checks.
-# Outside continuous integration; one whole run at a time. Both runs write
-# their figures to runs/signoff.csv; SIGNOFF_RECORD= compares them with the
-# committed figures instead, which shows that a rebuild repeats them.
+# From a clean checkout: the lane to GDS and its views, the lane's whole run, the top on those
+# views, the top's whole run, then the late change: the patched lane on the signed-off lane's
+# floorplan, its whole run, the top's GDS merged again on it and the top's whole run on its
+# views. Then the project's own checks on both designs and the hand-off folders. Outside
+# continuous integration; one whole run at a time. Each run writes its figures to
+# runs/signoff.csv; SIGNOFF_RECORD= compares them with the committed figures instead, which
+# shows that a rebuild repeats them.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_RUN_NAME ?= signoff-3
 
 signoff:
 	$(MAKE) --no-print-directory lane-final
@@ -53,8 +56,14 @@ signoff:
 	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
 	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory lane-eco
+	signoff run signoff/dsc_lane_eco.toml --out build/signoff/dsc_lane_eco $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-eco LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_core_eco.toml --out build/signoff/dsc_core_eco $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency core-pin-order \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
+	$(MAKE) --no-print-directory eco-flat-timing eco-read-grant lane-read-after-write LANE_ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory handoff handoff-eco LANE_ABSTRACT_STAGE=6_final HANDOFF_RUN=$(SIGNOFF_RUN_NAME) HANDOFF_ECO_RUN=$(SIGNOFF_RUN_NAME)
 
 # CONTINUOUS INTEGRATION
 ci: function-lane function-core fabric-latency lane-ci core-early

@@ -1,0 +1,54 @@
+include = "signoff/dsc_lane.limits.toml"
+design = "designs/dsc_lane_eco.json"
+
+[files]
+synth = "build/dsc_lane_eco/synth/dsc_lane.v"
+def = "build/dsc_lane_eco/final/dsc_lane.def"
+gds = "build/dsc_lane_eco/final/dsc_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/source/rtl/macros/fakeram_256x64.sv"]
+
+# UNREAD INPUTS
+# Micro-op bits 40 and 23 to 0 are reserved and ignored, and the lane's
+# clock gates take their test enable from scan_en, so test_mode reaches no
+# cell inside the lane.
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "uop_data[0]", "uop_data[1]", "uop_data[2]", "uop_data[3]", "uop_data[4]", "uop_data[5]", "uop_data[6]", "uop_data[7]", "uop_data[8]", "uop_data[9]", "uop_data[10]", "uop_data[11]", "uop_data[12]", "uop_data[13]", "uop_data[14]", "uop_data[15]", "uop_data[16]", "uop_data[17]", "uop_data[18]", "uop_data[19]", "uop_data[20]", "uop_data[21]", "uop_data[22]", "uop_data[23]", "uop_data[40]"]
+reason = "reserved micro-op bits are ignored, and test_mode is not needed inside the lane"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+# The lane is tested where it stands in the core, and its activity comes
+# from the bench's sustained workload.
+[power]
+workload = "test=workload"
+
+# LATE CHANGE
+# The ECO starts from the signed-off lane, whose outline and pins the top and its views keep.
+[frozen]
+start = "build/dsc_lane/final/dsc_lane.def"
+keep = ["pins", "pin_order", "outline"]
+
+# The patched synthesis adds about 760 cells to the frozen 25,843 (26,600), almost all of them
+# the compare of eight pending commits against five read rows. A thousand more would mean
+# that the change reached beyond the commit unit and the read grant.
+[[goal]]
+figure = "synth_cells"
+max = 26850
