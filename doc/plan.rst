@@ -298,8 +298,14 @@ top unchanged.
   arbitration. To keep the hold off the end of the arbitration path, the rows come straight from
   the streams' address registers (with an increment for the second row of a memory stream), and a
   refill's second-word flag enters only at the last gate.
-- The stage is run on the signed-off lane database. The new cells go into the reserved area beside
-  the commit unit, using the spare cells where they fit.
+- A patch on the signed-off placement (``make lane-eco-patch``) needs 1,809 gates, because synthesis
+  folded the read grant into every cone that it steers and no net of the layout carries it. Placed
+  in the reserve, spread or padded, these did not route at the pair channels' mouths (53 router
+  violations at best, run lane-eco-1).
+- ``make lane-eco`` therefore places and routes the patched netlist on the signed-off lane's
+  floorplan. Outline, pins, SRAMs, grid, taps and spare groups stand exactly where they stood, so
+  the lane's views keep their ports and the top keeps its netlist and placement. Its GDS is merged
+  again on the new lane (``make core-eco``).
 - The patched design has its own sign-off configurations, ``dsc_lane_eco`` and ``dsc_core_eco``,
   with the same locked limits as the frozen ones. ``make eco-function`` runs their design and
   testbench checks.
@@ -321,6 +327,9 @@ The first whole sign-off runs of both levels on routed layouts called for no RTL
 were in the layout (port buffers placed away from the lane's pins, port buffers removed at the top)
 and were fixed in the flow. From freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit, and coverage runs in continuous integration.
+One such change followed: the ring node's framing across a ring reset (commit ab78a98), because a
+reset of the ring domain alone, a stated mode, left a lone data word on the ring (design review,
+the ring row). It changes the top only; the lane's RTL is that of dee97d1.
 
 The outlines are frozen with the RTL:
 
