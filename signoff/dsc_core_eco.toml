@@ -29,6 +29,17 @@ lef = "build/dsc_lane_eco/abstract/dsc_lane.lef"
 lib = { slow = "build/dsc_lane_eco/abstract/dsc_lane_slow.lib", typical = "build/dsc_lane_eco/abstract/dsc_lane_typ.lib", fast = "build/dsc_lane_eco/abstract/dsc_lane_fast.lib" }
 gds = "build/dsc_lane_eco/final/dsc_lane.gds"
 
+# PORT BUDGETS
+# The specification gives the scan ports a budget only in shift. In func they
+# take the AXI4 budget, which leaves the lanes' scan inputs their outside share.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # TIED OUTPUTS
 # Every burst is an aligned line of four 128-bit beats with all bytes written, so the burst type, length and
 # size, the write strobes and the address bits below the line are constant.

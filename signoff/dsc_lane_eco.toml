@@ -18,6 +18,24 @@ sdc = ["constraints/dsc_lane_shift.sdc"]
 name = "fakeram_256x64"
 model = ["build/eco/source/rtl/macros/fakeram_256x64.sv"]
 
+# PORT BUDGETS
+# The outside of the lane edge takes 55% of the period and the inside 45%, as for the frozen lane.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.611]
+output_ns = [0.0, 0.611]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # UNREAD INPUTS
 # Micro-op bits 40 and 23 to 0 are reserved and ignored, and the lane's
 # clock gates take their test enable from scan_en, so test_mode reaches no
@@ -37,6 +55,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 # The lane is tested where it stands in the core, and its activity comes
 # from the bench's sustained workload.
+# LANE TESTBENCH
+# The directed protocol tests on the patched sources, where a read of a word with a pending
+# commit must return the new word.
+[[extra_bench]]
+top = "dsc_lane_tb"
+files = ["build/eco/source/model/dsc_model_pkg.sv", "build/eco/source/tb/lane/dsc_lane_fabric_agent.sv", "build/eco/source/tb/lane/dsc_lane_tb.sv"]
+inc = ["build/eco/source/tb/lane"]
+timescale = "1ns/1ps"
+defines = []
+plusargs = [
+  "+test=fill_against_refill",
+  "+test=reservation",
+  "+test=short_write",
+  "+test=resident_after_commit",
+  "+test=odd_neighbor",
+  "+test=reads_against_commits",
+  "+test=commits_wait_drain",
+]
+
 [power]
 workload = "test=workload"
 
