@@ -6,10 +6,12 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. Today that is signoff-2, whose layouts, parasitics and
-reports are the ones handed off. Where a figure comes from ``make handoff`` rather than from sign-off
-itself, it was measured on the files of that run. Figures at the typical corner rest on the SRAMs'
-typical-only model and are marked as estimates.
+Every measured figure below names its run. Most are from signoff-3, one ``make signoff`` of both levels
+from a clean checkout. Where a figure comes from ``make handoff`` rather than from sign-off itself, it
+was measured with the hand-off's own scripts on the layouts, parasitics and views of that run.
+``make handoff`` itself has not yet run on signoff-3, so the files handed off today are still those of
+signoff-2. Figures at the typical corner rest on the SRAMs' typical-only model and are marked as
+estimates.
 
 Outline and pins
 ----------------
@@ -19,7 +21,8 @@ Outline and pins
   ``rst_ring_n`` are on the north edge too.
 - The pixel-tile bus enters on the west edge and leaves on the east edge (see below).
 - The test ports (``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``) are on the south
-  edge under the spine, on M5.
+  edge under the spine, on M5. The top's chains are stitched again by clock leaf after the tree, so the
+  order of every chain must be taken from the final netlist of the run that is handed off.
 - Signals use M1 to M7. M8 and M9 carry only the power mesh, so SoC routing over the core is free on M8
   and M9 apart from the mesh and its bumps.
 
@@ -32,9 +35,9 @@ the east edge, so the bus can run straight on from one core to the next. The pai
 to north in the order of ``flow/dsc_core/pixel_pins.txt``: data bits 0 to 255, then ``last``, then
 ``valid``. The pin-order check (``make core-pin-order``, and again on the final DEF in ``make handoff``)
 fails when a pair differs in height or layer, when the order does not rise, or when a port is missing
-or listed twice. On the final layout of signoff-2 all 258 pairs match.
+or listed twice. On the final layout of signoff-3 all 258 pairs match.
 
-.. list-table:: Pixel pin pairs on both edges (signoff-2, final DEF)
+.. list-table:: Pixel pin pairs on both edges (signoff-3, final DEF)
    :header-rows: 1
 
    * - Pairs
@@ -62,18 +65,20 @@ Clocks and resets
   ``clk_ring`` cycles. Both may be asserted and released at any time, without regard to the clocks.
 - ``rst_n`` is also the reset of the AXI4 interface. The network interface on the other side must be
   reset by the same signal, so that no transaction survives a core reset.
-- ``rst_ring_n`` must reset the whole ring, the master and every node together (interface
-  specification, section Register ring).
+- ``rst_ring_n`` can be asserted at one core while the master and the rest of the ring keep running.
+  The node then passes and takes nothing until it has seen an idle ring cycle, so frames that arrive
+  in the meantime are lost (interface specification, section Register ring, Framing and ring resets).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
 The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
-35,668 flops of both levels the late rising arrival of ``clk`` runs from 372.5 to 430.8 ps at SS (mean
-393.4 ps) and from 219.4 to 250.3 ps at FF (mean 231.6 ps) (flat timing, signoff-2). The mean
-insertion of ``clk_ring`` is 174.3 ps at SS (sign-off of the top, signoff-2). Use these figures rather
-than the clock-tree arcs of the core's Liberty views, which OpenSTA takes from the lanes' clock pins
-and not from the registers (for ``clk`` at SS, 78.7 ps early and 81.9 ps late on the rising edge).
+35,668 flops of both levels the late rising arrival of ``clk`` runs from 359.1 to 428.7 ps at SS (mean
+386.2 ps) and from 207.8 to 249.0 ps at FF (mean 226.7 ps) (flat timing, signoff-3). The mean
+insertion of ``clk_ring`` is 119.1 ps at SS (sign-off of the top, signoff-3). Use these figures rather
+than the clock-tree arcs of the core's Liberty views, which OpenSTA does not take from the registers
+alone. For ``clk`` at SS the rising arcs are 300.4 ps early and 80.3 ps late, so the early arc even
+exceeds the late one (hand-off view session on the layouts of signoff-3).
 
 Top budgets
 -----------
@@ -98,6 +103,11 @@ in a flop and every output comes from a flop, so the budgets do not chain throug
    * - Test, shift mode at 100 MHz
      - 5 ns
 
+The leaf buffers of the pixel input registers are fed from one level higher in the tree, which clocks
+these registers earlier than the mean arrival and avoids hold buffers on every bit. Their paths from
+``pix_in_*`` keep +444.8 ps of setup slack at SS and, with a minimum outside delay of 0 ps, +8.7 ps of
+hold slack at FF, which is the core's worst hold (sign-off of the top, signoff-3).
+
 Partition budgets
 -----------------
 
@@ -105,13 +115,13 @@ Every functional port of the lane is registered on both sides of its edge. The o
 port register and the wire to the lane pin) takes 55% of the period, 611 ps, and the inside 45%, 500
 ps, which covers a clock-to-output and the wire from a register beside the pin. The scan ports keep the
 same budget in the functional mode. In the shift mode every lane port takes 5 ns of the 10 ns period,
-and the lane's worst shift setup slack is +4,627 ps (signoff-2).
+and the lane's worst shift setup slack is +4,627 ps (signoff-3).
 
 The table gives, for each port group, the worst slack that the lane's sign-off measured on the inside
 share: input paths from the pin to the first register, output paths from the last register to the pin.
 ``make handoff`` prints the same table from the sign-off run's timing reports.
 
-.. list-table:: Lane port groups, functional mode, worst slack in ps (lane sign-off, signoff-2)
+.. list-table:: Lane port groups, functional mode, worst slack in ps (lane sign-off, signoff-3)
    :header-rows: 1
 
    * - Group
@@ -217,8 +227,8 @@ share: input paths from the pin to the first register, output paths from the las
 
 The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
 The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
-SS. Across both levels the port registers sit within 20.6 ps of the mean arrival at SS, against 55.6
-ps allowed (flat timing, signoff-2).
+SS. Across both levels the port registers sit within 18.7 ps of the mean arrival at SS, against 55.6
+ps allowed (flat timing, signoff-3).
 
 Clock insertion at the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +240,7 @@ port registers of that lane less the arrival at the lane's ``clk`` pin, both tak
 and late. Below it is the insertion that the lane has, from its timing views (the spread of its
 clock-tree arcs) and from its sign-off (the mean at its registers).
 
-.. list-table:: Insertion in ps (make handoff on the layouts of signoff-2, OpenROAD)
+.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-3, OpenROAD)
    :header-rows: 1
 
    * - Lane
@@ -239,25 +249,25 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - Left for the lane, TT (estimate)
      - Left for the lane, FF
    * - ``u_lane0``
-     - 75.0 to 84.5
-     - 269.8
-     - 197.5
-     - 155.9
+     - 73.4 to 82.6
+     - 254.2
+     - 184.7
+     - 145.8
    * - ``u_lane1``
-     - 76.3 to 86.0
-     - 264.8
-     - 192.9
-     - 151.8
+     - 74.9 to 84.3
+     - 244.1
+     - 174.7
+     - 135.7
    * - ``u_lane2``
-     - 74.8 to 84.3
-     - 267.6
-     - 195.1
-     - 153.2
+     - 73.3 to 82.5
+     - 256.0
+     - 184.2
+     - 143.8
    * - ``u_lane3``
-     - 75.9 to 85.7
-     - 264.8
-     - 191.7
-     - 149.9
+     - 74.8 to 84.2
+     - 243.0
+     - 174.2
+     - 135.5
    * - lane view, rising clock-tree arcs
      -
      - 227.1 to 293.0
@@ -269,10 +279,11 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - 189.1
      - 151.3
 
-At SS the lanes' mean sits 10 to 15 ps ahead of the spine's port registers, at FF within 5 ps. A lane
-with more insertion than the top leaves for it clocks its port registers later than the spine's by the
-difference, which comes out of the setup slack of the lane's outputs and the hold slack of its inputs.
-Note that the top's own clock report from the layout flow counts the lanes' clock pins as sinks of its
+A lane with more insertion than the top leaves for it clocks its port registers later than the spine's
+by the difference, which comes out of the setup slack of the lane's outputs and the hold slack of its
+inputs. At SS the lanes' mean sits within 1.2 ps of the spine's port registers in ``u_lane0`` and
+``u_lane2`` and 10.7 to 11.8 ps behind them in ``u_lane1`` and ``u_lane3``. At FF all four lanes are
+behind, by 5.5 to 15.8 ps. The flat timing covers these paths across both levels. Note that the top's own clock report from the layout flow counts the lanes' clock pins as sinks of its
 tree, so its skew figures hold this insertion and not a skew between registers.
 
 Power and IR drop
@@ -285,7 +296,7 @@ source point on every M9 strap under it. The drops below hold for that array.
 The static IR limit of 3% is shared between the levels, because their drops add. Both drops are taken
 at the power of the workload at TT with the SRAMs' typical-only model, so they are estimates.
 
-.. list-table:: Static IR drop (signoff-2)
+.. list-table:: Static IR drop (signoff-3)
    :header-rows: 1
 
    * - Level
@@ -298,21 +309,23 @@ at the power of the workload at TT with the SRAMs' typical-only model, so they a
      - 0.271%
    * - Top
      - 2.5%
-     - 1.851% (12.95 mV, at the sequencer SRAM)
-     - 1.832%
+     - 1.844% (12.91 mV, at the sequencer SRAM)
+     - 1.821%
    * - Sum (``make checks-ir``)
      - 3%
-     - 2.159%
+     - 2.152%
      -
 
-The workload draws 36.2 mW in a lane and 163.2 mW in the whole core (sign-off power at TT, estimate).
+The workload draws 36.2 mW in a lane and 161.4 mW in the whole core (sign-off power at TT, signoff-3,
+estimate).
 
 Ring master
 -----------
 
 The ring master must keep one request outstanding to each core, resend a refused request, resend a
-taken request whose response has not come within 128 ring cycles, and leave at least two idle ring
-cycles in every 32.
+taken request whose response has not come within 128 ring cycles, leave at least two idle ring
+cycles in every 32, and discard incomplete frames. Because a ring reset at one core can cut a frame
+after the addressed core executed it, a resent request can be executed twice.
 
 Hand-off views
 --------------
@@ -369,10 +382,121 @@ shows. The hand-off's sessions check that every SPEF annotates every loaded net 
 
 The SDC files are the project's constraints read against the final tree at SS and written back by
 OpenSTA, so that every port budget refers to a register clock pin near the mean arrival and the file
-needs no sourced helper. Read on the handed-off netlist and SPEF at SS, they give the lane setup +55.0 ps
-and hold +29.5 ps, as its sign-off did, and the core +152.4 ps and +19.5 ps against +152.3 ps and +19.5 ps
-at its sign-off (signoff-2).
+needs no sourced helper. Read on the final netlist and the sign-off SPEF at SS, they give the lane setup
++55.0 ps and hold +29.5 ps, as its sign-off did, and the core +182.6 ps and +13.6 ps against +182.6 ps
+and +14.3 ps at its sign-off (signoff-3).
 
 The views of the late change come from ``make handoff-eco`` into ``dsc_lane_eco`` and ``dsc_core_eco``,
 once ``lane-eco``, ``core-eco`` and their sign-off runs have made their inputs. Until then the target
 stops and names every missing file. ``HANDOFF_ECO_RUN`` must name the sign-off run of the late change.
+
+Late change
+-----------
+
+The late change (interface specification, section Read after write) is a second design,
+``dsc_core_eco`` on the lane ``dsc_lane_eco``, with the same pins and outline. The top keeps its
+netlist and placement, and its GDS is merged again on the new lane. The lane of the late change passed
+its own sign-off in signoff-3. Its port groups keep the 611 / 500 ps split of the frozen lane.
+
+.. list-table:: Port groups of ``dsc_lane_eco``, functional mode, worst slack in ps (lane sign-off, signoff-3)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Ports
+     - Setup SS
+     - Setup TT (estimate)
+     - Setup FF
+     - Hold SS
+     - Hold TT (estimate)
+     - Hold FF
+   * - ``uop_*``
+     - in
+     - 65
+     - +268.8
+     - +330.3
+     - +360.4
+     - +60.7
+     - +35.4
+     - +23.6
+   * - ``uop_*``
+     - out
+     - 2
+     - +338.1
+     - +377.9
+     - +400.7
+     - +89.7
+     - +59.4
+     - +41.2
+   * - ``fab_*``
+     - in
+     - 138
+     - +284.9
+     - +337.7
+     - +365.3
+     - +41.3
+     - +23.0
+     - +15.0
+   * - ``fab_*``
+     - out
+     - 167
+     - +106.2
+     - +210.6
+     - +257.1
+     - +88.3
+     - +58.3
+     - +39.6
+   * - ``cfg_*``
+     - in
+     - 40
+     - +268.6
+     - +328.1
+     - +357.8
+     - +45.1
+     - +26.4
+     - +18.5
+   * - ``cfg_*``
+     - out
+     - 33
+     - +313.6
+     - +362.2
+     - +390.5
+     - +87.5
+     - +56.9
+     - +38.2
+   * - ``rst_n``
+     - in
+     - 1
+     - +308.3
+     - +352.2
+     - +378.7
+     - +43.8
+     - +27.0
+     - +19.1
+   * - ``scan_in``
+     - in
+     - 4
+     - +274.1
+     - +330.9
+     - +361.9
+     - +27.0
+     - +15.6
+     - +11.5
+   * - ``scan_out``
+     - out
+     - 4
+     - +138.4
+     - +229.8
+     - +284.1
+     - +110.2
+     - +73.1
+     - +51.1
+
+The tightest group is again the fabric write data, which leaves 106.2 ps at SS. The lane's mean
+insertion at its registers is 262.6 ps at SS, 195.1 ps at TT (estimate) and 156.1 ps at FF, 4.8 to 7.8
+ps more than in the frozen lane. Against what the top leaves for the lanes (see Clock insertion at the
+lanes), its port registers are clocked up to 19.6 ps after the spine's at SS and up to 20.6 ps at FF.
+
+The top of the late change has no figures yet. In signoff-3 ``make core-eco`` stopped in the GDS merge,
+so the sign-off of ``dsc_core_eco``, the flat timing of the late change and ``make handoff-eco`` did
+not run.
