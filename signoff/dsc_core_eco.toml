@@ -81,5 +81,7 @@ reason = "scan chains are stitched after placement"
 # The top is not touched by the late change: it takes the ECO'd lane's views and GDS into
 # the database of its final stage as it is.
 [frozen]
-start = "build/dsc_core/final/dsc_core.def"
+# The top's DEF is unchanged, so the start is the signed-off top as its own sign-off run wrote
+# it out, which the frozen check takes as a different layout from the final one.
+start = "build/signoff/dsc_core/layout/final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]
