@@ -143,3 +143,32 @@ overflow, or the placer's density overflow where no routing ran.
      - 991 (top, global route)
      - 0
      - lane 7,875, top 67,743
+   * - :doc:`core-route-3`
+     - 253e12d to dee22d1
+     - top to GDS: noise cures off, chains stitched by leaf, pixel input leaves raised
+     - +177.2 (router)
+     - 0
+     - +9.7 (router)
+     - 11 (top, global route)
+     - 0
+     - top 26,485 cells (41,636)
+   * - :doc:`lane-eco-1`
+     - 004f6af
+     - late change: patch on the signed-off placement (not routed), then the patched netlist on the
+       signed-off floorplan to GDS
+     - +37.5 (router)
+     - 0
+     - +9.7 (router)
+     - 0
+     - 53 (patch), 0
+     - lane 31,237 cells
+   * - :doc:`signoff-3`
+     - 004f6af, a9d0569
+     - make signoff from a clean checkout: frozen lane and top, ECO'd lane and top, flat timing, checks,
+       hand-off
+     - +55.0 lane, +182.6 top, +55.0 flat
+     - 0
+     - +10.8 lane, +8.7 top, +9.7 flat
+     - 11 (top, global route)
+     - 0
+     - lane 7,875, ECO'd lane 7,991
