@@ -66,7 +66,13 @@ Late change
 ::
 
    SIGNOFF PASS dsc_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   CORE_ECO_LINE
+   SIGNOFF PASS dsc_core_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top on the ECO'd lane: setup +168.6 ps at SS, hold +8.7 ps at FF, shift setup +4,355.5 ps, port
+skew 20.6 ps, IR 1.84%, 124,428 cells over all levels; frozen netlist, placement, pins, pin order
+and outline pass (5 of 5). The late change's directed test (``make lane-read-after-write``) fails
+on the frozen RTL and passes on the patched RTL, and ``make handoff`` built the frozen design's
+hand-off folder.
 
 Flat timing on the ECO'd netlists and parasitics passes in both modes at SS and FF: func setup
 +42.5 ps at SS and hold +9.7 ps at FF, shift setup +4,355.5 ps; the lane-boundary port registers
@@ -138,4 +144,5 @@ Not run
 -------
 
 - ``signoff run --release`` on the four configurations: four more whole runs did not fit.
+- The whole run of ``make signoff`` in one piece: it was resumed three times, as above.
 - Scan shift, four-state reset and the SLVT share on the ECO'd lane.
