@@ -169,7 +169,7 @@ core-eco: core-final lane-eco
 	rm -rf $(CORE_ECO_BUILD) && mkdir -p $(CORE_ECO_RESULTS) $(CORE_ECO_FINAL) $(CORE_ECO_WORK)/logs/asap7/dsc_core/eco $(CORE_ECO_WORK)/reports/asap7/dsc_core/eco $(CORE_ECO_WORK)/objects/asap7/dsc_core/eco
 	cp $(CORE_FINAL)/dsc_core.def $(CORE_ECO_RESULTS)/6_final.def
 	$(CORE_ECO_FLOW) do-gds > $(CORE_ECO_FINAL)/gds.log 2>&1 || { tail -20 $(CORE_ECO_FINAL)/gds.log; exit 1; }
-	cp $(CORE_FINAL)/dsc_core.v $(CORE_FINAL)/dsc_core.def $(CORE_FINAL)/dsc_core.sdc $(CORE_ECO_FINAL)/
+	cp $(CORE_FINAL)/dsc_core.odb $(CORE_FINAL)/dsc_core.v $(CORE_FINAL)/dsc_core.def $(CORE_FINAL)/dsc_core.sdc $(CORE_ECO_FINAL)/
 	cp $(CORE_ECO_RESULTS)/6_final.gds $(CORE_ECO_FINAL)/dsc_core.gds
 	test -s $(CORE_ECO_FINAL)/dsc_core.gds
 	ls -l $(CORE_ECO_FINAL)
