@@ -74,6 +74,38 @@ and outline pass (5 of 5). The late change's directed test (``make lane-read-aft
 on the frozen RTL and passes on the patched RTL, and ``make handoff`` built the frozen design's
 hand-off folder.
 
+.. list-table:: Worst slack of every mode and corner (ps; flat from OpenSTA on the ECO'd netlists)
+   :header-rows: 1
+
+   * - Mode, corner
+     - dsc_lane_eco setup / hold
+     - dsc_core_eco setup / hold
+     - flat setup / hold
+   * - func, SS
+     - +42.5 / +27.0
+     - +168.6 / +14.3
+     - +42.5 / +25.4
+   * - func, TT
+     - +210.6 / +15.6
+     - +294.4 / +13.3
+     - not run
+   * - func, FF
+     - +257.1 / +10.8
+     - +350.1 / +8.7
+     - +336.6 / +9.7
+   * - shift, SS
+     - +4606.2 / +27.0
+     - +4355.5 / +14.3
+     - +4,355.5 / +25.4
+   * - shift, TT
+     - +4710.6 / +15.6
+     - +4535.2 / +13.3
+     - not run
+   * - shift, FF
+     - +4757.1 / +10.8
+     - +4633.7 / +8.7
+     - +4,633.7 / +9.7
+
 Flat timing on the ECO'd netlists and parasitics passes in both modes at SS and FF: func setup
 +42.5 ps at SS and hold +9.7 ps at FF, shift setup +4,355.5 ps; the lane-boundary port registers
 stand at most 24.1 ps from the mean (limit 55.6 ps). The ECO'd lane's mean insertion is 4.8 to
