@@ -72,7 +72,9 @@ The top on the ECO'd lane: setup +168.6 ps at SS, hold +8.7 ps at FF, shift setu
 skew 20.6 ps, IR 1.84%, 124,428 cells over all levels; frozen netlist, placement, pins, pin order
 and outline pass (5 of 5). The late change's directed test (``make lane-read-after-write``) fails
 on the frozen RTL and passes on the patched RTL, and ``make handoff`` built the frozen design's
-hand-off folder.
+hand-off folder. ``make handoff-eco`` first stopped on the top's missing database in the ECO folder,
+which ``core-eco`` did not copy (it does from f63bc02); with the database copied there
+as that step now does, it built both ECO hand-off folders and their manifest.
 
 .. list-table:: Worst slack of every mode and corner (ps; flat from OpenSTA on the ECO'd netlists)
    :header-rows: 1
