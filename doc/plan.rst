@@ -295,9 +295,14 @@ top unchanged.
 - The commit unit compares every pending commit's buffer and row with the rows of the words that
   each stream's next refill takes and with the drain engine's row, and the read grant masks each
   granted read that a match holds. The logic is combinational and adds one gate after the
-  arbitration. To keep the hold off the end of the arbitration path, the rows come straight from
-  the streams' address registers (with an increment for the second row of a memory stream), and a
-  refill's second-word flag enters only at the last gate.
+  arbitration. To keep the hold off the end of the arbitration path, every candidate row is
+  compared straight from the register that holds it: a memory stream's next word, and the pending
+  word before each pending commit's row for the row after an odd memory word; a resident stream's
+  next two pending words. The stream's memory flag, the odd bit of its next word and the refill's
+  second-word flag select among the compares at the last gates. The first version selected the row
+  before the compare and added the increment there; its compare then lay behind the memory flag's
+  fan-out and read-grant slack fell to +60.4 ps (run signoff-3). Comparing first costs about 780
+  cells more in synthesis and gives +153.1 ps on sign-off's parasitics (run lane-eco-2).
 - A patch on the signed-off placement (``make lane-eco-patch``) needs 1,809 gates, because synthesis
   folded the read grant into every cone that it steers and no net of the layout carries it. Placed
   in the reserve, spread or padded, these did not route at the pair channels' mouths (53 router
@@ -305,7 +310,9 @@ top unchanged.
 - ``make lane-eco`` therefore places and routes the patched netlist on the signed-off lane's
   floorplan. Outline, pins, SRAMs, grid, taps and spare groups stand exactly where they stood, so
   the lane's views keep their ports and the top keeps its netlist and placement. Its GDS is merged
-  again on the new lane (``make core-eco``).
+  again on the new lane (``make core-eco``). The late change's lane repairs the slew and load
+  limits once more between global and detailed routing, where global route's timing repair had
+  left one slew miss (run lane-eco-2); the frozen lane's route stage is left as signed off.
 - The patched design has its own sign-off configurations, ``dsc_lane_eco`` and ``dsc_core_eco``,
   with the same locked limits as the frozen ones. ``make eco-function`` runs their design and
   testbench checks.

@@ -83,9 +83,11 @@ workload = "test=workload"
 start = "build/dsc_lane/final/dsc_lane.def"
 keep = ["pins", "pin_order", "outline"]
 
-# The patched synthesis adds about 760 cells to the frozen 25,843 (26,600), almost all of them
-# the compare of eight pending commits against five read rows. A thousand more would mean
-# that the change reached beyond the commit unit and the read grant.
+# The patched synthesis adds about 1,540 cells to the frozen 25,843 (27,382), almost all of them
+# the compares of eight pending commits against four candidate rows of each stream and the
+# drain's row, which read from registers so that the read grant keeps its slack (plan, section
+# Late change). A thousand more would mean that the change reached beyond the commit unit and
+# the read grant.
 [[goal]]
 figure = "synth_cells"
-max = 26850
+max = 28400
