@@ -46,9 +46,11 @@ readme-picture: core-picture lane-final
 # views. Then the project's own checks on both designs and the hand-off folders. Outside
 # continuous integration; one whole run at a time. Each run writes its figures to
 # runs/signoff.csv; SIGNOFF_RECORD= compares them with the committed figures instead, which
-# shows that a rebuild repeats them.
+# shows that a rebuild repeats them, and SIGNOFF_RECORD=--release runs each configuration with
+# the release bars, which compare the figures with the committed record too and allow nothing
+# open. SIGNOFF_RUN_NAME names the run in the hand-off manifests.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_RUN_NAME ?= signoff-3
+SIGNOFF_RUN_NAME ?= signoff-4
 
 signoff:
 	$(MAKE) --no-print-directory lane-final
@@ -62,7 +64,7 @@ signoff:
 	signoff run signoff/dsc_core_eco.toml --out build/signoff/dsc_core_eco $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency core-pin-order \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
-	$(MAKE) --no-print-directory eco-flat-timing eco-read-grant lane-read-after-write LANE_ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory eco-flat-timing eco-read-grant eco-checks lane-read-after-write LANE_ABSTRACT_STAGE=6_final
 	$(MAKE) --no-print-directory handoff handoff-eco LANE_ABSTRACT_STAGE=6_final HANDOFF_RUN=$(SIGNOFF_RUN_NAME) HANDOFF_ECO_RUN=$(SIGNOFF_RUN_NAME)
 
 # CONTINUOUS INTEGRATION

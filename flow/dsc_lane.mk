@@ -171,13 +171,18 @@ lane-cts: $(LANE_STAMP_CTS)
 
 # ROUTING
 # Global route with repair, detailed route with antenna repair, then fill
-# cells in every row.
-LANE_KEY_ROUTE := $(call stage_key,$(LANE_KEY_CTS),,)
+# cells in every row. LANE_ROUTE_SLEW_REPAIR=1 (the late change's lane only)
+# repairs the slew and load limits once more between global and detailed
+# routing; left empty, it leaves the stage and its key as signed off.
+LANE_ROUTE_SLEW_REPAIR ?=
+LANE_ROUTE_HOOK = $(if $(LANE_ROUTE_SLEW_REPAIR),flow/scripts/lane_route_slew.tcl)
+LANE_KEY_ROUTE := $(call stage_key,$(LANE_KEY_CTS),$(LANE_ROUTE_HOOK),)
 LANE_STAMP_ROUTE = $(LANE_STAMPS)/route.$(LANE_KEY_ROUTE)
 
 $(LANE_STAMP_ROUTE): | $(LANE_STAMP_CTS)
 	$(call stage_begin,route)
-	$(LANE_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_FLOW) $(if $(LANE_ROUTE_HOOK),PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(LANE_ROUTE_HOOK)) \
+	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 lane-route: $(LANE_STAMP_ROUTE)

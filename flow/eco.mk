@@ -11,7 +11,7 @@ ECO_RTL_KEY := $(firstword $(shell { cat $(LANE_RTL); awk '/^\+\+\+ / { keep = (
 ECO_KEY_SYNTH := $(call stage_key,eco-synth $(ECO_RTL_KEY),$(LANE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(LANE_PARAMS) $(LANE_DONT_USE) $(LANE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS))
 ECO_STAMP_SYNTH = $(ECO_SYNTH)/.key.$(ECO_KEY_SYNTH)
 
-.PHONY: eco-synth lane-eco lane-eco-patch core-eco eco-read-grant eco-flat-timing
+.PHONY: eco-synth lane-eco lane-eco-patch core-eco eco-read-grant eco-flat-timing eco-checks
 
 eco-synth: $(ECO_STAMP_SYNTH)
 
@@ -136,7 +136,7 @@ $(PATCH_ECO_STAMP): | $(ECO_STAMP_SYNTH) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
 ECO_BUILD = build/dsc_lane_eco
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_ABSTRACT = $(ECO_BUILD)/abstract
-ECO_LANE_ARGS = LANE_BUILD=$(ECO_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final
+ECO_LANE_ARGS = LANE_BUILD=$(ECO_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final LANE_ROUTE_SLEW_REPAIR=1
 
 lane-eco: $(ECO_SOURCE_STAMP)
 	$(MAKE) --no-print-directory lane-final lane-abstract $(ECO_LANE_ARGS)
@@ -153,6 +153,20 @@ CORE_ECO_SIGNOFF_RUN ?= build/signoff/dsc_core_eco
 eco-read-grant:
 	$(MAKE) --no-print-directory checks-read-grant CHECK_BUILD=$(ECO_BUILD)/checks \
 	  LANE_FINAL=$(ECO_FINAL) CHECK_LANE_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/SS.spef
+
+# OWN CHECKS ON THE ECO'D LANE
+# Scan shift through the four chains of the ECO'd lane's final netlist, the four-state reset of the
+# core with the patched lane sources in place of the frozen ones, and the SLVT share of the core
+# with the ECO'd lane under the top's final layout, and the fabric latency on the patched sources.
+ECO_RTL_CHANGED = $(notdir $(shell sed -n 's|^+++ b/\(rtl/lane/[^ \t]*\).*|\1|p' $(ECO_PATCHES) /dev/null))
+eco-checks: eco-source
+	test -s $(ECO_FINAL)/dsc_lane.v && test -s $(CORE_FINAL)/dsc_core.def
+	python3 scripts/scan_shift.py $(ECO_FINAL)/dsc_lane.v --top dsc_lane --chains 4 \
+	  --models rtl/macros/fakeram_256x64.sv --simulate '$(CHECK_GATE_SIM)' --build build/eco/checks/scan_lane
+	python3 scripts/reset_x.py --simulate '$(CHECK_SIM)' --build build/eco/checks/reset_x \
+	  --replace $(foreach file,$(ECO_RTL_CHANGED),rtl/lane/$(file)=$(ECO_SOURCE)/rtl/lane/$(file))
+	python3 scripts/slvt_share.py --lane $(ECO_FINAL)/dsc_lane.v --top $(CORE_FINAL)/dsc_core.def --liberty $(ASAP7_SS_LIBS)
+	python3 scripts/fabric_latency.py --design designs/dsc_core_eco.json --build build/eco/latency --threads $(FLOW_THREADS)
 
 # TOP ON THE ECO'D LANE
 # The top's own netlist and DEF from its final stage, as they are, and its GDS merged again
