@@ -11,7 +11,7 @@ ECO_RTL_KEY := $(firstword $(shell { cat $(LANE_RTL); awk '/^\+\+\+ / { keep = (
 ECO_KEY_SYNTH := $(call stage_key,eco-synth $(ECO_RTL_KEY),$(LANE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(LANE_PARAMS) $(LANE_DONT_USE) $(LANE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS))
 ECO_STAMP_SYNTH = $(ECO_SYNTH)/.key.$(ECO_KEY_SYNTH)
 
-.PHONY: eco-synth lane-eco lane-eco-patch core-eco eco-read-grant eco-flat-timing eco-checks
+.PHONY: eco-synth lane-eco lane-eco-patch core-eco core-eco-merge eco-read-grant eco-flat-timing eco-checks
 
 eco-synth: $(ECO_STAMP_SYNTH)
 
@@ -179,7 +179,22 @@ CORE_ECO_FLOW = $(CORE_FLOW) WORK_HOME=$(CORE_ECO_WORK) FLOW_VARIANT=eco \
   CORE_LANE_LEF=$(CURDIR)/$(ECO_ABSTRACT)/dsc_lane.lef CORE_LANE_LIB_SLOW=$(CURDIR)/$(ECO_ABSTRACT)/dsc_lane_slow.lib \
   CORE_LANE_LIB_FAST=$(CURDIR)/$(ECO_ABSTRACT)/dsc_lane_fast.lib CORE_LANE_GDS=$(CURDIR)/$(ECO_FINAL)/dsc_lane.gds
 
+# The merge runs again only when the content of its inputs changed (their SHA-256 in
+# $(CORE_ECO_BUILD)/inputs.key), since a merged GDS carries its date and would no longer be the file
+# that the top's sign-off of the late change passed: the hand-off names core-eco as the step that
+# made that GDS and compares it with the sign-off record.
+CORE_ECO_INPUTS = $(foreach view,def odb v sdc,$(CORE_FINAL)/dsc_core.$(view)) $(ECO_FINAL)/dsc_lane.gds \
+  $(ECO_ABSTRACT)/dsc_lane.lef $(ECO_ABSTRACT)/dsc_lane_slow.lib $(ECO_ABSTRACT)/dsc_lane_fast.lib flow/dsc_core/config.mk
+
 core-eco: core-final lane-eco
+	@key=$$(cat $(CORE_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -s $(CORE_ECO_FINAL)/dsc_core.gds ] && [ "$$(cat $(CORE_ECO_BUILD)/inputs.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "core-eco: inputs unchanged ($$key), merged GDS kept"; \
+	else \
+	  $(MAKE) --no-print-directory core-eco-merge && echo $$key > $(CORE_ECO_BUILD)/inputs.key; \
+	fi
+
+core-eco-merge:
 	rm -rf $(CORE_ECO_BUILD) && mkdir -p $(CORE_ECO_RESULTS) $(CORE_ECO_FINAL) $(CORE_ECO_WORK)/logs/asap7/dsc_core/eco $(CORE_ECO_WORK)/reports/asap7/dsc_core/eco $(CORE_ECO_WORK)/objects/asap7/dsc_core/eco
 	cp $(CORE_FINAL)/dsc_core.def $(CORE_ECO_RESULTS)/6_final.def
 	$(CORE_ECO_FLOW) do-gds > $(CORE_ECO_FINAL)/gds.log 2>&1 || { tail -20 $(CORE_ECO_FINAL)/gds.log; exit 1; }
