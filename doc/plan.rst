@@ -346,6 +346,15 @@ The outlines are frozen with the RTL:
 - top ``dsc_core``: die 397.872 x 193.32 um, core 389.664 x 189.0 um (two lanes and the 44.064 um
   spine across, two lanes and the channel up), channel 11.832 um (runs core-route-2 and signoff-2).
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 4c25556: the frozen design and the late change, signed off at every level with
+the release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-4). The
+late change's lane is one clock-buffer level deeper than the frozen lane, which the top's unchanged
+tree does not follow; across both levels its port registers stay within the 55.6 ps limit (41.9 ps at
+SS, run signoff-4).
+
 Open points
 -----------
 

@@ -172,3 +172,23 @@ overflow, or the placer's density overflow where no routing ran.
      - 11 (top, global route)
      - 0
      - lane 7,875, ECO'd lane 7,991
+   * - :doc:`lane-eco-2`
+     - 4e57053
+     - late change: commit unit compares against the row registers, one more slew repair before
+       detailed routing; ECO'd lane and the top on it to sign-off
+     - +53.2 lane, +137.6 top
+     - 0
+     - +10.6 lane, +8.7 top
+     - 0 (lane)
+     - 0
+     - ECO'd lane 8,083
+   * - :doc:`signoff-4`
+     - 4c25556 (first attempt 4e57053)
+     - release 1.0: make signoff from a clean checkout with the release bars, every level, flat timing,
+       checks, hand-off
+     - +55.0 lane, +182.6 top, +55.0 flat; ECO'd +53.2, +137.6, +53.2
+     - 0
+     - +10.8 lane, +8.7 top, +9.7 flat; ECO'd +10.6, +8.7, +9.7
+     - 11 (top, global route)
+     - 0
+     - lane 7,875, ECO'd lane 8,083

@@ -115,3 +115,9 @@ The project's own checks on the ECO'd lane, new in ``make eco-checks``: scan shi
 chains (longest 1,696 flops), four-state reset of the core on the patched sources (401 cycles, no
 unknown control sample), SLVT share of the core with the ECO'd lanes 6.11%, and the fabric latency
 on the patched sources, 4 cycles.
+
+Flat timing across both levels on this layout, which the working tree's run could not finish, is in
+run signoff-4 (the same layout, rebuilt from a clean checkout): func setup +53.2 ps at SS and hold
++9.7 ps at FF, shift setup +4,355.5 ps, all passing; the lane-boundary port registers lie up to 41.9
+ps from the mean arrival at SS, because this lane's clock tree is one level deeper than the frozen
+lane's (signoff-4, Port registers across the levels).
