@@ -1,0 +1,728 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+from eco_patch import (PORT, Cell, Design, PatchError, Simulator, database_name, endpoint_text,  # noqa: E402
+                       endpoints, point_names, prove, read_functions, read_layout, read_lef,
+                       read_registers, read_synthesized, write_netlist)
+
+SEEDS = ("find", "check", "verify")
+
+
+# NETLISTS WITH KEPT BORDERS
+# Synthesis keeps the named modules with their ports; the netlist is read flat, and the net at
+# each port bit of a kept instance is noted as that instance's border.
+def read_bordered(path, top, pins, blocks):
+    modules = netlist.read_modules([path])
+    if top not in modules:
+        raise PatchError(f"{path}: no module {top}")
+    module = modules[top]
+    alias = {database_name(left): database_name(right) for left, right in module.assigns if left and right}
+
+    def resolve(net):
+        net = database_name(net)
+        seen = set()
+        while net in alias and net not in seen:
+            seen.add(net)
+            net = alias[net]
+        return net
+
+    design = Design(path)
+    design.header = (list(module.ports), dict(module.directions), dict(module.ranges))
+    for port in module.ports:
+        for bit in netlist.bits_of(port, module.ranges):
+            design.ports[bit] = (module.directions[port].upper(), resolve(bit))
+    borders = {}
+
+    def add_cell(name, master, connections, net_of):
+        if master not in pins:
+            raise PatchError(f"{path}: no LEF view of {master}")
+        cell = Cell(name, master, blocks)
+        for pin, bits in connections.items():
+            names = [pin] if len(bits) == 1 else [f"{pin}[{len(bits) - 1 - index}]" for index in range(len(bits))]
+            for pin_name, bit in zip(names, bits):
+                if pin_name not in pins[master]:
+                    raise PatchError(f"{path}: {master} has no pin {pin_name}")
+                cell.directions[pin_name] = pins[master][pin_name]
+                cell.pins[pin_name] = net_of(bit) if bit is not None else None
+        for pin_name, way in pins[master].items():
+            cell.directions.setdefault(pin_name, way)
+        design.cells[cell.name] = cell
+
+    for instance in module.instances:
+        if instance.cell not in modules:
+            add_cell(database_name(instance.name), instance.cell, instance.pins, resolve)
+            continue
+        sub = modules[instance.cell]
+        prefix = database_name(instance.name)
+        mapping = {}
+        for port, bits in instance.pins.items():
+            for local, bit in zip(netlist.bits_of(port, sub.ranges), bits):
+                mapping[database_name(local)] = resolve(bit) if bit is not None else None
+                borders[(prefix, local)] = mapping[database_name(local)]
+        parent = {}
+
+        def find(net):
+            while parent.get(net, net) != net:
+                net = parent[net]
+            return net
+        for left, right in sub.assigns:
+            if left is None or right is None:
+                raise PatchError(f"{path}: constant assigned inside {instance.cell}")
+            first, second = find(database_name(left)), find(database_name(right))
+            if first != second:
+                parent[first] = second
+        groups = collections.defaultdict(list)
+        for net in list(parent) + list(mapping):
+            groups[find(net)].append(net)
+        outer = {}
+        for root, members in groups.items():
+            mapped = {mapping[member] for member in members if member in mapping}
+            if len(mapped) > 1:
+                raise PatchError(f"{path}: ports of {prefix} joined inside it")
+            if mapped:
+                outer[root] = mapped.pop()
+
+        def local_net(bit, prefix=prefix, find=find, outer=outer, mapping=mapping):
+            net = database_name(bit)
+            if net in mapping:
+                return mapping[net]
+            root = find(net)
+            return outer.get(root, f"{prefix}.{root}")
+        for cell in sub.instances:
+            add_cell(f"{prefix}.{database_name(cell.name)}", cell.cell, cell.pins, local_net)
+    design.index()
+    return design, borders
+
+
+def border(borders, instance, port):
+    if (instance, port) not in borders or borders[(instance, port)] is None:
+        raise PatchError(f"no net at the border {instance}/{port}")
+    return borders[(instance, port)]
+
+
+# VALUES
+# Random register states in which pending commits often target the rows that the streams and
+# the drain read next, so that every compare of the late change comes out both ways.
+def collision_values(width, seed):
+    source = random.Random(f"collide:{seed}")
+    values = collections.defaultdict(int)
+
+    def put(name, position, bit):
+        if bit:
+            values[name] |= 1 << position
+
+    for position in range(width):
+        read_word = [source.getrandbits(8) for _ in range(4)]
+        pending = [[source.getrandbits(8) for _ in range(3)] for _ in range(4)]
+        drain_stream, drain_line, drain_step = source.getrandbits(2), source.getrandbits(5), source.getrandbits(2)
+        for stream in range(4):
+            for bit in range(8):
+                put(f"g_stream[{stream}].u_stream.read_word[{bit}]", position, read_word[stream] >> bit & 1)
+            for word in range(3):
+                for bit in range(8):
+                    put(f"g_stream[{stream}].u_stream.pending_word[{word * 8 + bit}]", position, pending[stream][word] >> bit & 1)
+        for bit in range(5):
+            put(f"u_fabric.drain_line[{bit}]", position, drain_line >> bit & 1)
+        for bit in range(2):
+            put(f"u_fabric.drain_step[{bit}]", position, drain_step >> bit & 1)
+            put(f"u_fabric.drain_stream[{bit}]", position, drain_stream >> bit & 1)
+        for entry in range(8):
+            choice = source.random()
+            buffer = source.getrandbits(2)
+            word = source.getrandbits(8)
+            if choice < 0.6:
+                buffer = source.getrandbits(2)
+                rows = [read_word[buffer] >> 1, ((read_word[buffer] >> 1) + 1) & 127] + [word >> 1 for word in pending[buffer]]
+                word = (source.choice(rows) << 1) | source.getrandbits(1)
+            elif choice < 0.75:
+                buffer = drain_stream
+                word = (((drain_line << 2) | drain_step) << 1) | source.getrandbits(1)
+            for bit in range(8):
+                put(f"u_commit.pend_word[{entry * 8 + bit}]", position, word >> bit & 1)
+            for bit in range(2):
+                put(f"u_commit.pend_buffer[{entry * 2 + bit}]", position, buffer >> bit & 1)
+            put(f"u_commit.pend_valid[{entry}]", position, source.random() < 0.7)
+    return values
+
+
+class CollisionSimulator(Simulator):
+    def __init__(self, design, registers, functions, seed, width, values, forced=None):
+        super().__init__(design, registers, functions, seed, width)
+        self.values = values
+        self.forced = forced or {}
+
+    def leaf(self, key):
+        if key[0] == "register" and key[1] in self.values:
+            return self.values[key[1]]
+        return super().leaf(key)
+
+    def depends(self, net):
+        return [] if net in self.forced else super().depends(net)
+
+    def compute(self, net):
+        return self.forced[net] if net in self.forced else super().compute(net)
+
+
+def fan_in(design, nets):
+    cone = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        driver = design.driver.get(net)
+        if driver and driver[0] != PORT and design.cells[driver[0]].kind in ("buf", "inv", "comb"):
+            cell = design.cells[driver[0]]
+            stack += [cell.pins[pin] for pin in cell.inputs() if cell.pins[pin]]
+    return cone
+
+
+def fan_out(design, nets):
+    found = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for name, _ in design.loads.get(net, ()):
+            if name != PORT and design.cells[name].kind in ("buf", "inv", "comb"):
+                cell = design.cells[name]
+                stack += [cell.pins[pin] for pin in cell.outputs() if cell.pins.get(pin)]
+    return found
+
+
+# PATCH
+class Patch:
+    def __init__(self, layout, pins, blocks):
+        self.layout = layout
+        self.pins = pins
+        self.blocks = blocks
+        self.cells = []          # dicts: name, master, pins {pin: net}, group
+        self.rewires = {}        # (cell, pin) -> net
+        self.count = 0
+
+    def gate(self, master, inputs, group, outputs=None):
+        self.count += 1
+        name = f"eco_{group}_{self.count}"
+        record = {"name": name, "master": master, "group": group, "pins": dict(inputs), "outputs": []}
+        for pin, way in self.pins[master].items():
+            if way == "OUTPUT":
+                net = (outputs or {}).get(pin, f"{name}_{pin.lower()}")
+                record["pins"][pin] = net
+                record["outputs"].append(pin)
+        self.cells.append(record)
+        return record
+
+    def output(self, record):
+        return record["pins"][record["outputs"][0]]
+
+    def edited(self):
+        design = Design("patched layout")
+        design.ports = dict(self.layout.ports)
+        for name, cell in self.layout.cells.items():
+            copy = Cell(name, cell.master, self.blocks)
+            copy.pins = dict(cell.pins)
+            copy.directions = dict(cell.directions)
+            design.cells[name] = copy
+        for record in self.cells:
+            cell = Cell(record["name"], record["master"], self.blocks)
+            cell.directions = dict(self.pins[record["master"]])
+            cell.pins = dict(record["pins"])
+            design.cells[cell.name] = cell
+        for (name, pin), net in self.rewires.items():
+            design.cells[name].pins[pin] = net
+        design.index()
+        return design
+
+
+def signatures(simulators, net):
+    return tuple(simulator.net(net) for simulator in simulators)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Late change as a patch at the read grant of the signed-off lane.")
+    parser.add_argument("--top", default="dsc_lane")
+    parser.add_argument("--layout", required=True, help="cells, pins and places dumped from the signed-off database")
+    parser.add_argument("--layout-registers", required=True, help="register record of the signed-off lane's synthesis")
+    parser.add_argument("--grant", required=True, help="frozen RTL synthesized with the read grant's ports kept")
+    parser.add_argument("--grant-registers", required=True)
+    parser.add_argument("--hold", required=True, help="patched RTL synthesized with the commit unit's ports kept")
+    parser.add_argument("--hold-registers", required=True)
+    parser.add_argument("--group", help="the compare group synthesized alone, with the commit unit's port names")
+    parser.add_argument("--patched", required=True, help="patched RTL synthesized, the reference of the proof")
+    parser.add_argument("--patched-registers", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prove", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--netlist", required=True, help="the patched layout netlist that the proof takes")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--skip-ports", default=r"^scan_out")
+    parser.add_argument("--spares", default=r"^spare_\d+_\d+$")
+    parser.add_argument("--spare-reach", type=float, default=12.0)
+    parser.add_argument("--width", type=int, default=4096)
+    args = parser.parse_args()
+
+    for path in [args.layout, args.layout_registers, args.grant, args.grant_registers, args.hold, args.hold_registers,
+                 args.patched, args.patched_registers] + args.lef + args.liberty:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise PatchError(f"no file {path}")
+    pins, blocks = read_lef(args.lef)
+    functions = read_functions(args.liberty)
+    layout = read_layout(args.layout, blocks)
+    grant, grant_borders = read_bordered(args.grant, args.top, pins, blocks)
+    hold, hold_borders = read_bordered(args.hold, args.top, pins, blocks)
+    patched = read_synthesized(args.patched, args.top, pins, blocks)
+    # Register names of kept modules part the module's path with a slash: compare with dots.
+    def registers_of(path, design):
+        return {source.replace("/", "."): place for source, place in read_registers(path, design).items()}
+    layout_registers = registers_of(args.layout_registers, layout)
+    grant_registers = registers_of(args.grant_registers, grant)
+    hold_registers = registers_of(args.hold_registers, hold)
+    patched_registers = registers_of(args.patched_registers, patched)
+    for name, registers in (("frozen RTL", grant_registers), ("patched RTL", hold_registers), ("patched netlist", patched_registers)):
+        if set(registers) != set(layout_registers):
+            raise PatchError(f"the registers of the {name} differ from the signed-off lane's")
+
+    values = {seed: collision_values(args.width, seed) for seed in SEEDS}
+
+    def simulators(design, registers, forced=None):
+        return [CollisionSimulator(design, registers, functions, seed, args.width, values[seed], forced) for seed in SEEDS]
+    layout_sims = simulators(layout, layout_registers)
+    grant_sims = simulators(grant, grant_registers)
+    hold_sims = simulators(hold, hold_registers)
+    patched_sims = simulators(patched, patched_registers)
+    layout_ends = endpoints(layout, layout_registers, args.skip_ports)
+    grant_ends = endpoints(grant, grant_registers, args.skip_ports)
+    patched_ends = endpoints(patched, patched_registers, args.skip_ports)
+    mask = (1 << args.width) - 1
+
+    def end_values(sims, design, ends, key):
+        net = design.net_at(ends[key])
+        return tuple(sim.net(net) for sim in sims) if net else None
+
+    # The layout must do what the frozen RTL does before the patch.
+    drift = [key for key in grant_ends if end_values(grant_sims, grant, grant_ends, key) != end_values(layout_sims, layout, layout_ends, key)]
+    if drift:
+        raise PatchError(f"{len(drift)} endpoints of the layout differ from the frozen RTL, such as {endpoint_text(drift[0])}")
+    changed = [key for key in patched_ends if end_values(patched_sims, patched, patched_ends, key) != end_values(layout_sims, layout, layout_ends, key)]
+
+    by_value = collections.defaultdict(list)
+    for net in sorted(layout.driver):
+        by_value[signatures(layout_sims, net)].append(net)
+
+    def invert(value):
+        return tuple(~word & mask for word in value)
+
+    # GRANT POINTS
+    # The layout nets that carry each read select and its complement. Their readers move to the
+    # grant, select and not hold, except the gates that update the read grant's own registers,
+    # since the alternation of the pairs follows the select (interface specification, Read after write).
+    grant_unit = [layout_registers[source][0] for source in layout_registers if source.startswith("u_read_grant.")]
+    own_cone = fan_in(layout, [layout.cells[name].pins["D"] for name in grant_unit])
+    select_nets = {}
+    for stream in range(5):
+        value = signatures(grant_sims, border(grant_borders, "u_read_grant", f"read_grant[{stream}]"))
+        positive = by_value.get(value, [])
+        negative = by_value.get(invert(value), [])
+        if len(positive) != 1:
+            raise PatchError(f"{len(positive)} layout nets carry read select {stream}, not one")
+        select_nets[stream] = (positive[0], negative)
+
+    patch = Patch(layout, pins, blocks)
+    hold_nets = {}
+    points = []
+    rewired_cells = set()
+    for stream, (positive, negative) in select_nets.items():
+        for reader in layout.loads[positive]:
+            cell = layout.cells[reader[0]] if reader[0] != PORT else None
+            if cell is None or any(cell.pins.get(pin) in own_cone for pin in cell.outputs()):
+                continue
+            rewired_cells.add(reader[0])
+    tainted = fan_out(layout, [net for name in rewired_cells for net in
+                               (layout.cells[name].pins.get(pin) for pin in layout.cells[name].outputs()) if net])
+    for stream, (positive, negative) in select_nets.items():
+        tainted |= fan_out(layout, negative)
+
+    # COMPARE GROUP
+    # The hold of each read, built from the patched commit unit's logic behind its read_hold
+    # port. A net of the layout with the same values serves instead of a copy, unless it lies
+    # behind a grant point.
+    made = {}
+    source, source_sims, source_outputs = hold, hold_sims, {}
+    for stream in range(5):
+        source_outputs[stream] = border(hold_borders, "u_commit", f"read_hold[{stream}]")
+    if args.group:
+        # The group's inputs carry the commit unit's port names, or the names of its registers.
+        source = read_synthesized(args.group, "dsc_lane_read_hold", pins, blocks)
+        forced = [dict() for _ in SEEDS]
+        for bit, (direction, net) in source.ports.items():
+            if direction != "INPUT":
+                continue
+            for index, sim in enumerate(hold_sims):
+                if bit.startswith("pend_"):
+                    register = "u_commit." + bit
+                    if register not in hold_registers:
+                        raise PatchError(f"the compare group reads {bit}, which is no register of the commit unit")
+                    forced[index][net] = sim.leaf(("register", register))
+                else:
+                    forced[index][net] = sim.net(border(hold_borders, "u_commit", bit))
+        source_sims = [CollisionSimulator(source, {}, functions, seed, args.width, values[seed], forced[index])
+                       for index, seed in enumerate(SEEDS)]
+        source_outputs = {stream: source.ports[f"read_hold[{stream}]"][1] for stream in range(5)}
+        for stream in range(5):
+            if signatures(source_sims, source_outputs[stream]) != signatures(hold_sims, border(hold_borders, "u_commit", f"read_hold[{stream}]")):
+                raise PatchError(f"the compare group's read_hold[{stream}] differs from the patched commit unit's")
+
+    def rare(value):
+        return any(min(bin(word).count("1"), args.width - bin(word).count("1")) < 64 for word in value)
+
+    group_ports = {net: bit for bit, (direction, net) in source.ports.items() if direction == "INPUT"} if args.group else {}
+
+    def build(net, design=None, sims=None):
+        design = design or source
+        sims = sims or source_sims
+        key = (design.tag, net)
+        if key in made:
+            return made[key]
+        value = signatures(sims, net)
+        driver = design.driver.get(net)
+        kind = None if driver is None or driver[0] == PORT else design.cells[driver[0]].kind
+        usable = [candidate for candidate in by_value.get(value, []) if candidate not in tainted]
+        registered = [candidate for candidate in usable if layout.driver[candidate][0] != PORT
+                      and layout.cells[layout.driver[candidate][0]].kind == "seq"]
+        if registered or (usable and not rare(value)):
+            made[key] = (registered or usable)[0]
+            return made[key]
+        inverted = [candidate for candidate in by_value.get(invert(value), []) if candidate not in tainted
+                    and layout.driver[candidate][0] != PORT and layout.cells[layout.driver[candidate][0]].kind == "seq"]
+        if inverted:
+            made[key] = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": inverted[0]}, "hold"))
+            return made[key]
+        if design is source and net in group_ports and not group_ports[net].startswith("pend_"):
+            # A port of the group that no layout net carries is built from the patched lane's logic.
+            made[key] = build(border(hold_borders, "u_commit", group_ports[net]), hold, hold_sims)
+            return made[key]
+        if driver is None or kind in (None, "seq", "macro"):
+            raise PatchError(f"no layout net carries {net}, a leaf of the compare logic")
+        cell = design.cells[driver[0]]
+        if kind == "buf":
+            made[key] = build(cell.pins[cell.inputs()[0]], design, sims)
+            return made[key]
+        inputs = {pin: build(cell.pins[pin], design, sims) for pin in cell.inputs()}
+        record = patch.gate(cell.master, inputs, "hold")
+        for pin in cell.outputs():
+            if cell.pins.get(pin):
+                made[(design.tag, cell.pins[pin])] = record["pins"][pin]
+        return made[key]
+
+    for stream in range(5):
+        hold_nets[stream] = build(source_outputs[stream])
+    compare_gates = len(patch.cells)
+
+    for stream, (positive, negative) in select_nets.items():
+        released = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": hold_nets[stream]}, "grant"))
+        granted = patch.output(patch.gate("AND2x2_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
+        moved = 0
+        for reader in layout.loads[positive]:
+            if reader[0] in rewired_cells:
+                patch.rewires[reader] = granted
+                moved += 1
+        refused = None
+        for net in negative:
+            if layout.driver[net][0] in rewired_cells:
+                continue
+            for reader in layout.loads[net]:
+                cell = layout.cells[reader[0]] if reader[0] != PORT else None
+                if cell is None or any(cell.pins.get(pin) in own_cone for pin in cell.outputs()):
+                    continue
+                if refused is None:
+                    refused = patch.output(patch.gate("NAND2x1_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
+                patch.rewires[reader] = refused
+                moved += 1
+        points.append(f"read select {stream}: {positive} and {' '.join(negative) or 'no complement'}, {moved} readers to the grant")
+
+    # SRAM ADDRESSES
+    # A held refill leaves its pair's address to the drain's row, as the pair's default. Where the
+    # layout chose the drain's row by the requests alone, a choice by the lost grant goes ahead of
+    # the address's hold buffers, so that the wiring at the SRAM pins stays as it is.
+    def lost_value(pair):
+        words = []
+        for index, sim in enumerate(hold_sims):
+            word = 0
+            for stream in (pair, pair + 2):
+                select = signatures(grant_sims, border(grant_borders, "u_read_grant", f"read_grant[{stream}]"))[index]
+                word |= select & signatures(hold_sims, border(hold_borders, "u_commit", f"read_hold[{stream}]"))[index]
+            words.append(word)
+        return tuple(words)
+    lost_nets = {}
+    addresses = []
+
+    def lost_gates(pair):
+        if pair not in lost_nets:
+            terms = {"A1": select_nets[pair][0], "A2": hold_nets[pair],
+                     "B1": select_nets[pair + 2][0], "B2": hold_nets[pair + 2]}
+            lost_net = patch.output(patch.gate("AO22x1_ASAP7_75t_L", terms, "address"))
+            kept_net = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": lost_net}, "address"))
+            lost_nets[pair] = (lost_net, kept_net)
+        return lost_nets[pair]
+
+    # ADDRESS SELECTS
+    # First a net that chooses the drain's row for a whole pair: where forcing it on while the
+    # pair's refill is held gives every address pin of the pair its patched value and changes no
+    # other endpoint, one gate there serves all of the pair's address bits.
+    edited = patch.edited()
+    edited_sims = simulators(edited, layout_registers)
+    wrong = [key for key in patched_ends
+             if end_values(patched_sims, patched, patched_ends, key) != end_values(edited_sims, edited, layout_ends, key)]
+    for pair in (0, 1):
+        lost = lost_value(pair)
+        behind_selects = fan_out(edited, [select_nets[pair][0], select_nets[pair + 2][0]])
+        keys = [key for key in wrong if key[0] == "I" and edited.cells[key[1]].kind == "macro"
+                and fan_in(edited, [edited.cells[key[1]].pins[key[2]]]) & behind_selects]
+        if not keys:
+            continue
+        cone = set()
+        for key in keys:
+            cone |= fan_in(edited, [edited.cells[key[1]].pins[key[2]]])
+        candidates = sorted(net for net in cone if not net.startswith("eco_") and net in edited.driver
+                            and edited.driver[net][0] != PORT and edited.cells[edited.driver[net][0]].kind in ("comb", "inv"))
+        chosen = None
+        for net in candidates:
+            reach = fan_out(edited, [net])
+            if not all(edited.cells[key[1]].pins[key[2]] in reach for key in keys):
+                continue
+            base = signatures(edited_sims, net)
+            for operation in ("or", "and"):
+                forced_value = tuple((base[i] | lost[i]) if operation == "or" else (base[i] & ~lost[i] & mask) for i in range(3))
+                forced = [CollisionSimulator(edited, layout_registers, functions, seed, args.width, values[seed],
+                                             {net: forced_value[index]}) for index, seed in enumerate(SEEDS)]
+                affected = [key for key in patched_ends if layout_ends[key][0] != PORT
+                            and edited.net_at(layout_ends[key]) in reach]
+                if all(end_values(forced, edited, layout_ends, key) == end_values(patched_sims, patched, patched_ends, key)
+                       for key in affected):
+                    chosen = (net, operation, len(affected))
+                    break
+            if chosen:
+                break
+        if chosen is None:
+            continue
+        net, operation, count = chosen
+        lost_net, kept_net = lost_gates(pair)
+        if operation == "or":
+            record = patch.gate("OR2x2_ASAP7_75t_L", {"A": net, "B": lost_net}, "address")
+        else:
+            record = patch.gate("AND2x2_ASAP7_75t_L", {"A": net, "B": kept_net}, "address")
+        for reader in list(edited.loads[net]):
+            if reader[0] != PORT and not reader[0].startswith("eco_"):
+                patch.rewires[reader] = patch.output(record)
+        addresses.append(f"pair {pair}: {net} {operation} the lost grant, {len(keys)} address pins, {count} endpoints behind it")
+    for round_number in range(3):
+        edited = patch.edited()
+        edited_sims = simulators(edited, layout_registers)
+        wrong = [key for key in patched_ends
+                 if end_values(patched_sims, patched, patched_ends, key) != end_values(edited_sims, edited, layout_ends, key)]
+        if not wrong:
+            break
+        fixed = 0
+        for key in wrong:
+            if key[0] != "I" or edited.cells[key[1]].kind != "macro":
+                continue
+            target = end_values(patched_sims, patched, patched_ends, key)
+            pin_net = edited.cells[key[1]].pins[key[2]]
+            for pair in (0, 1):
+                lost = lost_value(pair)
+                point = None
+                order = []
+                queue = [(pin_net, False)]
+                seen = set()
+                while queue and len(order) < 40:
+                    net, behind = queue.pop(0)
+                    if net in seen:
+                        continue
+                    seen.add(net)
+                    driver = edited.driver.get(net)
+                    if driver is None or driver[0] == PORT:
+                        continue
+                    cell = edited.cells[driver[0]]
+                    if cell.kind not in ("buf", "inv", "comb"):
+                        continue
+                    order.append((net, behind))
+                    buffered = cell.kind == "buf" and cell.name.startswith("hold")
+                    queue += [(cell.pins[pin], behind or buffered) for pin in cell.inputs() if cell.pins[pin]]
+                order.sort(key=lambda item: not item[1])
+                current = end_values(edited_sims, edited, layout_ends, key)
+                if any(~lost[i] & (current[i] ^ target[i]) & mask for i in range(3)):
+                    continue
+                for net, behind in order:
+                    if net.startswith("eco_"):
+                        continue
+                    outcomes = []
+                    for level in (0, mask):
+                        forced = simulators(edited, layout_registers, {net: level})
+                        outcomes.append(end_values(forced, edited, layout_ends, key))
+                    if any(lost[i] & (outcomes[0][i] ^ target[i]) & (outcomes[1][i] ^ target[i]) for i in range(3)):
+                        continue
+                    decided = tuple(lost[i] & (outcomes[0][i] ^ outcomes[1][i]) for i in range(3))
+                    wanted = tuple(decided[i] & ~(outcomes[1][i] ^ target[i]) & mask for i in range(3))
+                    source = None
+                    for value, nets in by_value.items():
+                        good = [candidate for candidate in nets if candidate not in tainted
+                                and layout.driver[candidate][0] != PORT
+                                and layout.cells[layout.driver[candidate][0]].kind == "seq"]
+                        if not good:
+                            continue
+                        if all(value[i] & decided[i] == wanted[i] for i in range(3)):
+                            source = (good[0], False)
+                        elif all(~value[i] & decided[i] & mask == wanted[i] for i in range(3)):
+                            source = (good[0], True)
+                        if source:
+                            break
+                    if source is None:
+                        continue
+                    point = (net, source)
+                    break
+                if point is None:
+                    continue
+                net, (source_net, inverted) = point
+                lost_net, kept_net = lost_gates(pair)
+                if inverted:
+                    source_net = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": source_net}, "address"))
+                chosen = patch.output(patch.gate("AO22x1_ASAP7_75t_L",
+                                                 {"A1": lost_net, "A2": source_net, "B1": kept_net, "B2": net}, "address"))
+                path_nets = fan_in(edited, [pin_net])
+                for reader in list(edited.loads[net]):
+                    if reader[0] == PORT:
+                        continue
+                    reader_cell = edited.cells[reader[0]]
+                    outputs = [reader_cell.pins.get(pin) for pin in reader_cell.outputs()]
+                    if any(output in path_nets for output in outputs) or reader == (key[1], key[2]):
+                        patch.rewires[reader] = chosen
+                addresses.append(f"{endpoint_text(key)}: {net} behind {'hold buffers' if any(n == net and b for n, b in order) else 'the pin'}, drain row from {source_net}")
+                fixed += 1
+                break
+        if not fixed:
+            break
+    edited = patch.edited()
+    edited_sims = simulators(edited, layout_registers)
+    wrong = [key for key in patched_ends
+             if end_values(patched_sims, patched, patched_ends, key) != end_values(edited_sims, edited, layout_ends, key)]
+    if wrong:
+        raise PatchError(f"{len(wrong)} endpoints differ from the patched RTL after the patch, such as {endpoint_text(wrong[0])}")
+
+    # PROOF
+    write_netlist(edited, patched.header, args.netlist, args.top, args.skip_ports)
+    names = point_names(patched_ends, patched_registers)
+    os.makedirs(args.work, exist_ok=True)
+    failed = prove(args.prove, os.path.join(args.work, "proof"), args.patched, args.netlist, names)
+    if failed:
+        raise PatchError(f"the equivalence check finds {len(failed)} points different, such as {endpoint_text(min(failed))}")
+
+    # PLACES
+    # Every new gate starts at the mean place of the pins that it reads and drives, found by
+    # rounds of averaging; the compare group is then drawn into the free rows beside the commit
+    # unit. A free spare of the same function within reach takes a gate in its place.
+    new_driver = {}
+    new_loads = collections.defaultdict(list)
+    for index, record in enumerate(patch.cells):
+        for pin, net in record["pins"].items():
+            if pin in record["outputs"]:
+                new_driver[net] = index
+            else:
+                new_loads[net].append(index)
+    for reader, net in patch.rewires.items():
+        new_loads[net].append(reader)
+    commit = [layout.cells[layout_registers[source][0]].centre() for source in layout_registers if source.startswith("u_commit.pend_")]
+    centre = (sum(x for x, _ in commit) / len(commit), sum(y for _, y in commit) / len(commit))
+    spots = [centre] * len(patch.cells)
+    for _ in range(40):
+        moved = []
+        for index, record in enumerate(patch.cells):
+            points_seen = []
+            for pin, net in record["pins"].items():
+                if pin in record["outputs"]:
+                    points_seen += [spots[load] if isinstance(load, int) else layout.cells[load[0]].centre()
+                                    for load in new_loads.get(net, ())]
+                elif net in new_driver:
+                    points_seen.append(spots[new_driver[net]])
+                elif net in layout.driver and layout.driver[net][0] != PORT:
+                    points_seen.append(layout.cells[layout.driver[net][0]].centre())
+            moved.append((sum(x for x, _ in points_seen) / len(points_seen), sum(y for _, y in points_seen) / len(points_seen))
+                         if points_seen else spots[index])
+        spots = moved
+    free = [cell for cell in layout.cells.values() if re.match(args.spares, cell.name) and cell.kind in ("comb", "inv")]
+    options = []
+    for index, record in enumerate(patch.cells):
+        function = Cell("", record["master"], blocks).function
+        for spare in free:
+            if spare.function == function:
+                x, y = spare.centre()
+                distance = abs(x - spots[index][0]) + abs(y - spots[index][1])
+                if distance <= args.spare_reach:
+                    options.append((distance, index, spare.name))
+    taken = {}
+    used = set()
+    for distance, index, spare in sorted(options):
+        if index not in taken and spare not in used:
+            taken[index] = spare
+            used.add(spare)
+
+    # EDITS
+    with open(args.edits, "w") as handle:
+        for record in patch.cells:
+            for pin in record["outputs"]:
+                handle.write(f"net\t{record['pins'][pin]}\n")
+        for index, record in enumerate(patch.cells):
+            if index in taken:
+                handle.write(f"spare\t{taken[index]}\n")
+                target = taken[index]
+            else:
+                x, y = spots[index]
+                handle.write(f"cell\t{record['name']}\t{record['master']}\t{x:.3f}\t{y:.3f}\n")
+                target = record["name"]
+            for pin, net in sorted(record["pins"].items()):
+                handle.write(f"pin\t{target}\t{pin}\t{net}\n")
+        for (name, pin), net in sorted(patch.rewires.items()):
+            handle.write(f"rewire\t{name}\t{pin}\t{net}\n")
+
+    # REPORT
+    groups = collections.Counter(record["group"] for record in patch.cells)
+    masters = collections.Counter(Cell("", record["master"], blocks).function for record in patch.cells)
+    reused = sum(1 for net in made.values() if not net.startswith("eco_"))
+    lines = [
+        f"layout: {len(layout.cells)} instances, the frozen RTL's logic at all {len(grant_ends)} endpoints",
+        f"endpoints that the late change moves: {len(changed)}",
+        f"grant points: {len(select_nets)} read selects, {len(patch.rewires)} readers moved in all",
+        *[f"  {line}" for line in points],
+        f"address points: {len(addresses)}",
+        *[f"  {line}" for line in addresses],
+        f"new gates: {len(patch.cells)} ({compare_gates} compare, {groups['grant']} grant, {groups['address']} address), "
+        f"{len(taken)} of them on spares",
+        "new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())),
+        f"layout nets read by the compare group: {reused}",
+        f"commit unit centre (um): {centre[0]:.2f} {centre[1]:.2f}",
+        "proof: the patched layout netlist equals the patched RTL's synthesis at every endpoint",
+    ]
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"ECO PATCH written: {len(patch.cells)} gates, {len(taken)} on spares, {len(patch.rewires)} pins reconnected")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (PatchError, netlist.NetlistError, OSError) as error:
+        print(f"ECO PATCH FAIL: {error}")
+        sys.exit(1)
