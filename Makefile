@@ -31,19 +31,18 @@ model:
 	$(MAKE) -C model/protocol
 
 # README PICTURES
-# The placed top, drawn at 0.25 um a pixel, the routed lane that lane-final draws and the
-# ECO'd lane with the late change's cells highlighted, each scaled to 860 pixels wide and
-# committed as doc/images/dsc_core.png, dsc_lane.png and dsc_lane_eco.png.
-readme-picture: core-picture lane-final lane-eco-picture
+# The placed top, drawn at 0.25 um a pixel, and the routed lane that
+# lane-final draws, each scaled to 860 pixels wide and committed as
+# doc/images/dsc_core.png and doc/images/dsc_lane.png.
+readme-picture: core-picture lane-final
 	mkdir -p doc/images
 	convert $(CORE_PICTURES)/dsc_core_placed.png -resize 860x doc/images/dsc_core.png
 	convert $(LANE_PICTURES)/final.png -resize 860x doc/images/dsc_lane.png
-	convert $(ECO_PICTURE) -resize 860x doc/images/dsc_lane_eco.png
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the lane to GDS and its views, the lane's whole run, the top on those
-# views, the top's whole run, and beside these the late change as a patch on the held lane; then
-# the ECO'd lane's whole run, the top's GDS merged again on it and the top's whole run on its
+# views, the top's whole run, then the late change: the patched lane on the signed-off lane's
+# floorplan, its whole run, the top's GDS merged again on it and the top's whole run on its
 # views. Then the project's own checks on both designs and the hand-off folders. Outside
 # continuous integration; one whole run at a time. Each run writes its figures to
 # runs/signoff.csv; SIGNOFF_RECORD= compares them with the committed figures instead, which
@@ -56,28 +55,19 @@ SIGNOFF_RUN_NAME ?= signoff-4
 signoff:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=6_final
-	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco-layout
+	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
+	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory lane-eco
 	signoff run signoff/dsc_lane_eco.toml --out build/signoff/dsc_lane_eco $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-eco LANE_ABSTRACT_STAGE=6_final
 	signoff run signoff/dsc_core_eco.toml --out build/signoff/dsc_core_eco $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency core-pin-order \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
-	$(MAKE) --no-print-directory eco-flat-timing eco-read-grant eco-checks eco-faults lane-read-after-write LANE_ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory eco-flat-timing eco-read-grant eco-checks lane-read-after-write LANE_ABSTRACT_STAGE=6_final
 	$(MAKE) --no-print-directory handoff handoff-eco LANE_ABSTRACT_STAGE=6_final HANDOFF_RUN=$(SIGNOFF_RUN_NAME) HANDOFF_ECO_RUN=$(SIGNOFF_RUN_NAME)
-
-# The late change's layout, whose router runs for most of an hour, is made beside the frozen
-# design's sign-off runs, on the cores that those leave.
-SIGNOFF_ECO_THREADS ?= 6
-
-signoff-frozen:
-	signoff run signoff/dsc_lane.toml --out build/signoff/dsc_lane $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
-	$(MAKE) --no-print-directory core-final core-sources-check LANE_ABSTRACT_STAGE=6_final
-	signoff run signoff/dsc_core.toml --out build/signoff/dsc_core $(SIGNOFF_RECORD) -j $(FLOW_THREADS)
-
-signoff-eco-layout:
-	$(MAKE) --no-print-directory lane-eco FLOW_THREADS=$(SIGNOFF_ECO_THREADS)
 
 # CONTINUOUS INTEGRATION
 ci: function-lane function-core fabric-latency lane-ci core-early
 
-.PHONY: function-lane function-core fabric-latency model readme-picture signoff signoff-frozen signoff-eco-layout ci
+.PHONY: function-lane function-core fabric-latency model readme-picture signoff ci

@@ -11,7 +11,7 @@ ECO_RTL_KEY := $(firstword $(shell { cat $(LANE_RTL); awk '/^\+\+\+ / { keep = (
 ECO_KEY_SYNTH := $(call stage_key,eco-synth $(ECO_RTL_KEY),$(LANE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(LANE_PARAMS) $(LANE_DONT_USE) $(LANE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS))
 ECO_STAMP_SYNTH = $(ECO_SYNTH)/.key.$(ECO_KEY_SYNTH)
 
-.PHONY: eco-synth eco-borders eco-group lane-eco lane-eco-picture eco-faults lane-eco-patch lane-eco-replace core-eco core-eco-merge eco-read-grant eco-flat-timing eco-checks
+.PHONY: eco-synth eco-borders eco-group lane-eco lane-eco-held lane-eco-held-picture eco-faults lane-eco-patch core-eco core-eco-merge eco-read-grant eco-flat-timing eco-checks
 
 eco-synth: $(ECO_STAMP_SYNTH)
 
@@ -127,6 +127,25 @@ $(PATCH_ECO_STAMP): | $(ECO_STAMP_SYNTH) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
 	echo "wall_time_s $$(( $$(date +%s) - $$(cat $(PATCH_ECO_PATCH)/began) ))" | tee -a $(PATCH_ECO_PATCH)/figures.txt
 	touch $@
 
+# LANE ECO
+# Release 1.0's late change, which make signoff signs off: the patched netlist is placed and
+# routed again on the signed-off lane's floorplan, whose outline, pins, SRAMs, grid, taps and
+# spare groups come from the same scripts and stand exactly where they stood, while the standard
+# cells are placed anew (run lane-eco-2). The patch on the signed-off placement (lane-eco-patch)
+# left 53 router violations at the pair channels' mouths (run lane-eco-1), and the patch on the
+# held lane (lane-eco-held) routes clean but misses setup (run lane-eco-3).
+ECO_BUILD = build/dsc_lane_eco
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_ABSTRACT = $(ECO_BUILD)/abstract
+ECO_LANE_ARGS = LANE_BUILD=$(ECO_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final LANE_ROUTE_SLEW_REPAIR=1
+
+lane-eco: $(ECO_SOURCE_STAMP)
+	$(MAKE) --no-print-directory lane-final lane-abstract $(ECO_LANE_ARGS)
+	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins_signed_off.txt
+	awk '/^ *PIN /,/^ *END /' $(ECO_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins.txt
+	test -s $(ECO_ABSTRACT)/pins.txt && cmp $(ECO_ABSTRACT)/pins_signed_off.txt $(ECO_ABSTRACT)/pins.txt \
+	  || { echo 'lane-eco: the pins of the LEF differ from the signed-off LEF'; exit 1; }
+
 # LANE ECO ON THE HELD LANE
 # The late change as a patch on the signed-off lane database (build/dsc_lane/final), which is
 # only read. Two syntheses with kept borders give the read select of the frozen RTL and the
@@ -138,15 +157,15 @@ $(PATCH_ECO_STAMP): | $(ECO_STAMP_SYNTH) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
 # layout script then places the new cells with every start cell held, routes the changed nets
 # and keeps the clock nets as they are; the lane's own final steps, export and view scripts
 # follow, and the LEF's pins must equal the signed-off LEF's (run lane-eco-3).
-ECO_BUILD = build/dsc_lane_eco
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_ABSTRACT = $(ECO_BUILD)/abstract
-ECO_PATCH = $(ECO_BUILD)/patch
-ECO_STAMPS = $(ECO_BUILD)/stamps
-ECO_WORK = $(CURDIR)/$(ECO_BUILD)/flow
-ECO_RESULTS = $(ECO_WORK)/results/asap7/dsc_lane/eco
-ECO_LOGS = $(ECO_WORK)/logs/asap7/dsc_lane/eco
-ECO_FLOW = $(LANE_FLOW) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco
+HELD_BUILD = build/dsc_lane_eco_held
+HELD_FINAL = $(HELD_BUILD)/final
+HELD_ABSTRACT = $(HELD_BUILD)/abstract
+HELD_PATCH = $(HELD_BUILD)/patch
+HELD_STAMPS = $(HELD_BUILD)/stamps
+HELD_WORK = $(CURDIR)/$(HELD_BUILD)/flow
+HELD_RESULTS = $(HELD_WORK)/results/asap7/dsc_lane/eco
+HELD_LOGS = $(HELD_WORK)/logs/asap7/dsc_lane/eco
+HELD_FLOW = $(LANE_FLOW) WORK_HOME=$(HELD_WORK) FLOW_VARIANT=eco
 
 # Borders: the frozen RTL with the read grant's ports, the patched RTL with the commit unit's and
 # the read grant's.
@@ -201,126 +220,125 @@ ECO_MOUTH_ADJUST ?= 0.8
 ECO_REROUTE_ROUNDS ?= 5
 ECO_ROUTE_ITERATIONS ?= 64
 ECO_REROUTE_MARGIN ?= 1.5
-ECO_SCRIPTS = scripts/eco_hold_patch.py scripts/eco_patch.py scripts/netlist.py flow/scripts/eco_dump.tcl \
+# Endpoints that take the hold close to themselves (the patch script's late select, a regular
+# expression of register names or SRAM pins), and the drain's row chosen at each SRAM address pin
+# ahead of its hold buffers rather than at the pair's row choice. Both are off: with the fill
+# counts and pending words late-selected, the 875 gates that they took crowded the rows beside
+# the commit unit and the route did not close (run lane-eco-3).
+ECO_LATE_SELECT ?=
+ECO_ADDRESS_PER_PIN ?= 0
+HELD_SCRIPTS = scripts/eco_hold_patch.py scripts/eco_patch.py scripts/netlist.py flow/scripts/eco_dump.tcl \
   flow/scripts/eco_lane_held.tcl flow/scripts/lane_export.tcl flow/scripts/lane_abstract.tcl flow/scripts/lane_views.tcl \
   $(TOOLS_DIR)/eco.mk $(TOOLS_DIR)/eco_points.sh flow/eco.mk
 
 # The stage follows the patched synthesis, the borders, the group and the content of the
 # signed-off lane, as the top follows the lane's views.
-ECO_START_FILES = $(LANE_FINAL)/dsc_lane.odb $(LANE_FINAL)/dsc_lane.sdc $(LANE_SYNTH)/registers.tsv
-ECO_KEY := $(call stage_key,$(ECO_KEY_SYNTH) $(ECO_KEY_BORDERS) $(ECO_KEY_GROUP),$(ECO_SCRIPTS) $(wildcard $(ECO_START_FILES)),$(LANE_LEFS) $(ECO_HOLD_HEIGHT) $(ECO_DENSITY) $(ECO_MOUTH_ADJUST) $(ECO_REROUTE_ROUNDS) $(ECO_REROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS))
-ECO_STAMP = $(ECO_STAMPS)/eco.$(ECO_KEY)
+HELD_START_FILES = $(LANE_FINAL)/dsc_lane.odb $(LANE_FINAL)/dsc_lane.sdc $(LANE_SYNTH)/registers.tsv
+HELD_KEY := $(call stage_key,$(ECO_KEY_SYNTH) $(ECO_KEY_BORDERS) $(ECO_KEY_GROUP),$(HELD_SCRIPTS) $(wildcard $(HELD_START_FILES)),$(LANE_LEFS) $(ECO_LATE_SELECT) $(ECO_ADDRESS_PER_PIN) $(ECO_HOLD_HEIGHT) $(ECO_DENSITY) $(ECO_MOUTH_ADJUST) $(ECO_REROUTE_ROUNDS) $(ECO_REROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS))
+HELD_STAMP = $(HELD_STAMPS)/eco.$(HELD_KEY)
 
-lane-eco: $(ECO_STAMP)
+# The database, its views and its figures are made whatever its timing; lane-eco-held then fails
+# while a path through a new cell misses setup or hold, as it does in run lane-eco-3.
+lane-eco-held: $(HELD_STAMP)
+	cat $(HELD_PATCH)/figures.txt
+	@grep -q '^new_path_misses 0$$' $(HELD_PATCH)/figures.txt \
+	  || { echo "lane-eco-held: $$(grep '^new_path_misses' $(HELD_PATCH)/figures.txt) paths through new cells miss timing"; exit 1; }
 
-$(ECO_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
-	rm -rf $(ECO_STAMPS) $(ECO_PATCH) $(ECO_WORK) $(ECO_FINAL) $(ECO_ABSTRACT)
-	mkdir -p $(ECO_STAMPS) $(ECO_PATCH) $(ECO_RESULTS) $(ECO_FINAL) $(ECO_ABSTRACT)
-	date +%s > $(ECO_PATCH)/began
-	cp $(LANE_FINAL)/dsc_lane.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(LANE_FINAL)/dsc_lane.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(LANE_FINAL)/dsc_lane.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_START=eco_start ECO_TABLE=$(CURDIR)/$(ECO_PATCH)/layout.tsv \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_dump.tcl > $(ECO_PATCH)/dump.log 2>&1 \
-	  || { tail -20 $(ECO_PATCH)/dump.log; exit 1; }
-	python3 scripts/eco_hold_patch.py --layout $(ECO_PATCH)/layout.tsv --layout-registers $(LANE_SYNTH)/registers.tsv \
+$(HELD_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
+	rm -rf $(HELD_STAMPS) $(HELD_PATCH) $(HELD_WORK) $(HELD_FINAL) $(HELD_ABSTRACT)
+	mkdir -p $(HELD_STAMPS) $(HELD_PATCH) $(HELD_RESULTS) $(HELD_FINAL) $(HELD_ABSTRACT)
+	date +%s > $(HELD_PATCH)/began
+	cp $(LANE_FINAL)/dsc_lane.odb $(HELD_RESULTS)/eco_start.odb
+	cp $(LANE_FINAL)/dsc_lane.sdc $(HELD_RESULTS)/eco_start.sdc
+	cp $(LANE_FINAL)/dsc_lane.sdc $(HELD_RESULTS)/5_route.sdc
+	ECO_START=eco_start ECO_TABLE=$(CURDIR)/$(HELD_PATCH)/layout.tsv \
+	  $(HELD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_dump.tcl > $(HELD_PATCH)/dump.log 2>&1 \
+	  || { tail -20 $(HELD_PATCH)/dump.log; exit 1; }
+	python3 scripts/eco_hold_patch.py --layout $(HELD_PATCH)/layout.tsv --layout-registers $(LANE_SYNTH)/registers.tsv \
 	  --grant $(ECO_BORDERS)/frozen/dsc_lane.v --grant-registers $(ECO_BORDERS)/frozen/registers.tsv \
 	  --hold $(ECO_BORDERS)/patched/dsc_lane.v --hold-registers $(ECO_BORDERS)/patched/registers.tsv \
 	  --group $(ECO_GROUP)/dsc_lane_read_hold.v --patched $(ECO_NETLIST) --patched-registers $(ECO_SYNTH)/registers.tsv \
 	  --lef $(LANE_LEFS) --liberty $(ASAP7_SS_LIBS) \
-	  --prove '$(ECO_PROVE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)' --work $(ECO_PATCH)/proof \
-	  --edits $(ECO_PATCH)/edits.tsv --netlist $(ECO_PATCH)/patched_layout.v --report $(ECO_PATCH)/report.txt \
-	  > $(ECO_PATCH)/patch.log 2>&1 || { tail -20 $(ECO_PATCH)/patch.log; exit 1; }
-	grep -v '^  ' $(ECO_PATCH)/report.txt
-	ECO_START=eco_start ECO_EDITS=$(CURDIR)/$(ECO_PATCH)/edits.tsv ECO_FIGURES=$(CURDIR)/$(ECO_PATCH)/figures.txt \
+	  --prove '$(ECO_PROVE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)' --work $(HELD_PATCH)/proof \
+	  --edits $(HELD_PATCH)/edits.tsv --netlist $(HELD_PATCH)/patched_layout.v --report $(HELD_PATCH)/report.txt \
+	  --late-select '$(ECO_LATE_SELECT)' $(if $(filter 1,$(ECO_ADDRESS_PER_PIN)),--address-per-pin) \
+	  > $(HELD_PATCH)/patch.log 2>&1 || { tail -20 $(HELD_PATCH)/patch.log; exit 1; }
+	grep -v '^  ' $(HELD_PATCH)/report.txt
+	ECO_START=eco_start ECO_EDITS=$(CURDIR)/$(HELD_PATCH)/edits.tsv ECO_FIGURES=$(CURDIR)/$(HELD_PATCH)/figures.txt \
 	ECO_HOLD_HEIGHT=$(ECO_HOLD_HEIGHT) ECO_DENSITY=$(ECO_DENSITY) ECO_MOUTH_ADJUST=$(ECO_MOUTH_ADJUST) \
 	ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) ECO_REROUTE_MARGIN=$(ECO_REROUTE_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane_held.tcl > $(ECO_PATCH)/eco.log 2>&1 \
-	  || { tail -30 $(ECO_PATCH)/eco.log; exit 1; }
-	cat $(ECO_PATCH)/figures.txt
-	@for figure in drc_violations antenna_violations cells_moved cells_removed cells_resized new_path_misses; do \
-	  grep -q "^$$figure 0$$" $(ECO_PATCH)/figures.txt || { echo "lane-eco: $$figure is not 0"; exit 1; }; done
-	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_PATCH)/final.log 2>&1 \
-	  || { tail -30 $(ECO_PATCH)/final.log; exit 1; }
-	for view in odb def v gds sdc; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_FINAL)/dsc_lane.$$view; done
-	LANE_EXPORT_STAGE=6_final LANE_EXPORT=$(CURDIR)/$(ECO_FINAL) \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_export.tcl > $(ECO_FINAL)/export.log 2>&1 \
-	  || { tail -30 $(ECO_FINAL)/export.log; exit 1; }
-	@$(call pnr_log_check,$(ECO_PATCH)/*.log $(ECO_LOGS)/6_*.log $(ECO_FINAL)/export.log) \
-	  || { echo 'lane-eco: a constraint matched nothing, or a step failed'; exit 1; }
-	@! grep -H 'Warning' $(ECO_FINAL)/setup_check.txt || { echo 'lane-eco: the constraints leave paths or ports untimed'; exit 1; }
-	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(ECO_ABSTRACT)/dsc_lane_views.sdc
-	LANE_RESULTS=$(ECO_RESULTS) LANE_ABSTRACT=$(ECO_ABSTRACT) LANE_VIEW_SDC=$(ECO_ABSTRACT)/dsc_lane_views.sdc \
-	LANE_ABSTRACT_STAGE=6_final LANE_VIEW_SPEF=$(CURDIR)/$(ECO_FINAL)/dsc_lane.spef LANE_VIEW_LIBERTY=0 \
-	  $(ECO_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
-	  > $(ECO_ABSTRACT)/lef.log 2>&1 || { tail -20 $(ECO_ABSTRACT)/lef.log; exit 1; }
+	  $(HELD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane_held.tcl > $(HELD_PATCH)/eco.log 2>&1 \
+	  || { tail -30 $(HELD_PATCH)/eco.log; exit 1; }
+	cat $(HELD_PATCH)/figures.txt
+	@for figure in drc_violations antenna_violations cells_moved cells_removed cells_resized; do \
+	  grep -q "^$$figure 0$$" $(HELD_PATCH)/figures.txt || { echo "lane-eco-held: $$figure is not 0"; exit 1; }; done
+	$(HELD_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(HELD_PATCH)/final.log 2>&1 \
+	  || { tail -30 $(HELD_PATCH)/final.log; exit 1; }
+	for view in odb def v gds sdc; do cp $(HELD_RESULTS)/6_final.$$view $(HELD_FINAL)/dsc_lane.$$view; done
+	LANE_EXPORT_STAGE=6_final LANE_EXPORT=$(CURDIR)/$(HELD_FINAL) \
+	  $(HELD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_export.tcl > $(HELD_FINAL)/export.log 2>&1 \
+	  || { tail -30 $(HELD_FINAL)/export.log; exit 1; }
+	@$(call pnr_log_check,$(HELD_PATCH)/*.log $(HELD_LOGS)/6_*.log $(HELD_FINAL)/export.log) \
+	  || { echo 'lane-eco-held: a constraint matched nothing, or a step failed'; exit 1; }
+	@! grep -H 'Warning' $(HELD_FINAL)/setup_check.txt || { echo 'lane-eco-held: the constraints leave paths or ports untimed'; exit 1; }
+	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(HELD_ABSTRACT)/dsc_lane_views.sdc
+	LANE_RESULTS=$(HELD_RESULTS) LANE_ABSTRACT=$(HELD_ABSTRACT) LANE_VIEW_SDC=$(HELD_ABSTRACT)/dsc_lane_views.sdc \
+	LANE_ABSTRACT_STAGE=6_final LANE_VIEW_SPEF=$(CURDIR)/$(HELD_FINAL)/dsc_lane.spef LANE_VIEW_LIBERTY=0 \
+	  $(HELD_FLOW) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_abstract.tcl \
+	  > $(HELD_ABSTRACT)/lef.log 2>&1 || { tail -20 $(HELD_ABSTRACT)/lef.log; exit 1; }
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs='$(LANE_VIEW_LIBS_slow)';; typ) libs='$(LANE_VIEW_LIBS_typ)';; fast) libs='$(LANE_VIEW_LIBS_fast)';; esac; \
-	  VIEW_LEFS='$(LANE_LEFS)' VIEW_DEF=$(ECO_FINAL)/dsc_lane.def VIEW_LIBS="$$libs" VIEW_SPEF=$(ECO_FINAL)/dsc_lane.spef \
-	  VIEW_SDC=$(ECO_ABSTRACT)/dsc_lane_views.sdc VIEW_OUT=$(ECO_ABSTRACT)/dsc_lane_$$corner.lib VIEW_LIBRARY=dsc_lane_$$corner \
-	    $(LANE_VIEW_RUN) flow/scripts/lane_views.tcl > $(ECO_ABSTRACT)/$$corner.log 2>&1; \
-	  grep -q '^LANE VIEW written' $(ECO_ABSTRACT)/$$corner.log || { tail -20 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
-	  grep -H 'period_min' $(ECO_ABSTRACT)/$$corner.log; \
+	  VIEW_LEFS='$(LANE_LEFS)' VIEW_DEF=$(HELD_FINAL)/dsc_lane.def VIEW_LIBS="$$libs" VIEW_SPEF=$(HELD_FINAL)/dsc_lane.spef \
+	  VIEW_SDC=$(HELD_ABSTRACT)/dsc_lane_views.sdc VIEW_OUT=$(HELD_ABSTRACT)/dsc_lane_$$corner.lib VIEW_LIBRARY=dsc_lane_$$corner \
+	    $(LANE_VIEW_RUN) flow/scripts/lane_views.tcl > $(HELD_ABSTRACT)/$$corner.log 2>&1; \
+	  grep -q '^LANE VIEW written' $(HELD_ABSTRACT)/$$corner.log || { tail -20 $(HELD_ABSTRACT)/$$corner.log; exit 1; }; \
+	  grep -H 'period_min' $(HELD_ABSTRACT)/$$corner.log; \
 	done
-	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins_signed_off.txt
-	awk '/^ *PIN /,/^ *END /' $(ECO_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins.txt
-	test -s $(ECO_ABSTRACT)/pins.txt && cmp $(ECO_ABSTRACT)/pins_signed_off.txt $(ECO_ABSTRACT)/pins.txt \
-	  || { echo 'lane-eco: the pins of the LEF differ from the signed-off LEF'; exit 1; }
-	cat $(ECO_FINAL)/timing.txt $(ECO_FINAL)/stats.txt $(ECO_PATCH)/figures.txt
-	echo "wall_time_s $$(( $$(date +%s) - $$(cat $(ECO_PATCH)/began) ))" | tee -a $(ECO_PATCH)/figures.txt
+	test -s $(LANE_ABSTRACT)/dsc_lane.lef || $(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_STAGE=6_final
+	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(HELD_ABSTRACT)/pins_signed_off.txt
+	awk '/^ *PIN /,/^ *END /' $(HELD_ABSTRACT)/dsc_lane.lef > $(HELD_ABSTRACT)/pins.txt
+	test -s $(HELD_ABSTRACT)/pins.txt && cmp $(HELD_ABSTRACT)/pins_signed_off.txt $(HELD_ABSTRACT)/pins.txt \
+	  || { echo 'lane-eco-held: the pins of the LEF differ from the signed-off LEF'; exit 1; }
+	cat $(HELD_FINAL)/timing.txt $(HELD_FINAL)/stats.txt $(HELD_PATCH)/figures.txt
+	echo "wall_time_s $$(( $$(date +%s) - $$(cat $(HELD_PATCH)/began) ))" | tee -a $(HELD_PATCH)/figures.txt
 	touch $@
 
 # PICTURE
-# The routed ECO'd lane with the late change's cells highlighted, committed as
-# doc/images/dsc_lane_eco.png by make readme-picture.
-ECO_PICTURE = $(ECO_BUILD)/pictures/final.png
+# The held lane's cells, with the late change's new cells and the spares that it took in colour,
+# committed as doc/images/dsc_lane_eco_held.png.
+HELD_PICTURE = $(HELD_BUILD)/pictures/final.png
 
-$(ECO_PICTURE): $(ECO_STAMP) flow/scripts/eco_image.tcl
+$(HELD_PICTURE): $(HELD_STAMP) scripts/eco_picture.py
 	mkdir -p $(dir $@)
-	LAYOUT_LEFS='$(LANE_LEFS)' LAYOUT_DEF=$(ECO_FINAL)/dsc_lane.def LAYOUT_PNG=$(CURDIR)/$@ \
-	  $(LANE_IMAGE_RUN) flow/scripts/eco_image.tcl > $(dir $@)/final.log 2>&1 \
-	  || { tail -20 $(dir $@)/final.log; exit 1; }
-	test -s $@
+	python3 scripts/eco_picture.py --def $(HELD_FINAL)/dsc_lane.def --lef $(LANE_LEFS) --out $@ \
+	  --highlight "^eco_$$(awk '$$1 == "spare" { printf "|^%s$$", $$2 }' $(HELD_PATCH)/edits.tsv)"
 
-lane-eco-picture: $(ECO_PICTURE)
+lane-eco-held-picture: $(HELD_PICTURE)
+	mkdir -p doc/images
+	convert $(HELD_PICTURE) -resize 860x doc/images/dsc_lane_eco_held.png
 
 # BAD INPUTS OF THE PATCH
 # A compare group whose logic differs from the patched commit unit's must stop the patch script,
 # and a patched layout netlist with a wrong grant gate must fail the proof.
-ECO_FAULTS = $(ECO_BUILD)/faults
+HELD_FAULTS = $(HELD_BUILD)/faults
 
-eco-faults: CHECK_FAULTS = $(ECO_FAULTS)
-eco-faults: $(ECO_STAMP)
-	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+eco-faults: CHECK_FAULTS = $(HELD_FAULTS)
+eco-faults: $(HELD_STAMP)
+	rm -rf $(HELD_FAULTS) && mkdir -p $(HELD_FAULTS)
 	awk '/^ *AND3x1_ASAP7_75t_L / && !done { sub(/AND3x1_ASAP7_75t_L/, "OR3x1_ASAP7_75t_L"); done = 1 } { print }' \
-	  $(ECO_GROUP)/dsc_lane_read_hold.v > $(ECO_FAULTS)/group_changed.v
-	! cmp -s $(ECO_GROUP)/dsc_lane_read_hold.v $(ECO_FAULTS)/group_changed.v
-	$(call expect_failure,group_changed,python3 scripts/eco_hold_patch.py --layout $(ECO_PATCH)/layout.tsv \
+	  $(ECO_GROUP)/dsc_lane_read_hold.v > $(HELD_FAULTS)/group_changed.v
+	! cmp -s $(ECO_GROUP)/dsc_lane_read_hold.v $(HELD_FAULTS)/group_changed.v
+	$(call expect_failure,group_changed,python3 scripts/eco_hold_patch.py --layout $(HELD_PATCH)/layout.tsv \
 	  --layout-registers $(LANE_SYNTH)/registers.tsv \
 	  --grant $(ECO_BORDERS)/frozen/dsc_lane.v --grant-registers $(ECO_BORDERS)/frozen/registers.tsv \
 	  --hold $(ECO_BORDERS)/patched/dsc_lane.v --hold-registers $(ECO_BORDERS)/patched/registers.tsv \
-	  --group $(ECO_FAULTS)/group_changed.v --patched $(ECO_NETLIST) --patched-registers $(ECO_SYNTH)/registers.tsv \
-	  --lef $(LANE_LEFS) --liberty $(ASAP7_SS_LIBS) --prove false --work $(ECO_FAULTS)/work \
-	  --edits $(ECO_FAULTS)/edits.tsv --netlist $(ECO_FAULTS)/patched_layout.v --report $(ECO_FAULTS)/report.txt,differs from the patched commit unit)
+	  --group $(HELD_FAULTS)/group_changed.v --patched $(ECO_NETLIST) --patched-registers $(ECO_SYNTH)/registers.tsv \
+	  --lef $(LANE_LEFS) --liberty $(ASAP7_SS_LIBS) --prove false --work $(HELD_FAULTS)/work \
+	  --edits $(HELD_FAULTS)/edits.tsv --netlist $(HELD_FAULTS)/patched_layout.v --report $(HELD_FAULTS)/report.txt,differs from the patched commit unit)
 	awk '/^ *AND2x2_ASAP7_75t_L .eco_grant_/ && !done { sub(/AND2x2_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done = 1 } { print }' \
-	  $(ECO_PATCH)/patched_layout.v > $(ECO_FAULTS)/grant_changed.v
-	! cmp -s $(ECO_PATCH)/patched_layout.v $(ECO_FAULTS)/grant_changed.v
-	$(call expect_failure,grant_changed,sh -c '$(subst {folder},$(ECO_FAULTS)/proof,$(subst {golden},$(ECO_NETLIST),$(subst {candidate},$(ECO_FAULTS)/grant_changed.v,$(subst {points},$(ECO_FAULTS)/points.txt,$(ECO_PROVE))))) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS); status=$$?; echo "proof status $$status"; exit $$status',proof status 1)
-
-# LANE ECO BY RE-PLACEMENT
-# Release 1.0's late change, kept outside make signoff: the patched netlist placed and routed
-# again on the signed-off lane's floorplan, whose outline, pins, SRAMs, grid, taps and spare
-# groups stand where they stood while the standard cells are placed anew (run lane-eco-2).
-REPLACE_BUILD = build/dsc_lane_replace
-REPLACE_ABSTRACT = $(REPLACE_BUILD)/abstract
-REPLACE_LANE_ARGS = LANE_BUILD=$(REPLACE_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final LANE_ROUTE_SLEW_REPAIR=1
-
-lane-eco-replace: $(ECO_SOURCE_STAMP)
-	$(MAKE) --no-print-directory lane-final lane-abstract $(REPLACE_LANE_ARGS)
-	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(REPLACE_ABSTRACT)/pins_signed_off.txt
-	awk '/^ *PIN /,/^ *END /' $(REPLACE_ABSTRACT)/dsc_lane.lef > $(REPLACE_ABSTRACT)/pins.txt
-	test -s $(REPLACE_ABSTRACT)/pins.txt && cmp $(REPLACE_ABSTRACT)/pins_signed_off.txt $(REPLACE_ABSTRACT)/pins.txt \
-	  || { echo 'lane-eco-replace: the pins of the LEF differ from the signed-off LEF'; exit 1; }
+	  $(HELD_PATCH)/patched_layout.v > $(HELD_FAULTS)/grant_changed.v
+	! cmp -s $(HELD_PATCH)/patched_layout.v $(HELD_FAULTS)/grant_changed.v
+	$(call expect_failure,grant_changed,sh -c '$(subst {folder},$(HELD_FAULTS)/proof,$(subst {golden},$(ECO_NETLIST),$(subst {candidate},$(HELD_FAULTS)/grant_changed.v,$(subst {points},$(HELD_FAULTS)/points.txt,$(ECO_PROVE))))) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS); status=$$?; echo "proof status $$status"; exit $$status',proof status 1)
 
 # READ-GRANT SLACK OF THE ECO'D LANE
 # The project's read-grant check on the ECO'd netlist and the parasitics of its sign-off run,

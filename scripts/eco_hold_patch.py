@@ -8,8 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-from eco_patch import (PORT, Cell, Design, PatchError, Simulator, database_name, endpoint_text,  # noqa: E402
-                       endpoints, point_names, prove, read_functions, read_layout, read_lef,
+from eco_patch import (PORT, Cell, Design, PatchError, Simulator, compile_function, database_name,  # noqa: E402
+                       endpoint_text, endpoints, point_names, prove, read_functions, read_layout, read_lef,
                        read_registers, read_synthesized, write_netlist)
 
 SEEDS = ("find", "check", "verify")
@@ -271,6 +271,10 @@ def main():
     parser.add_argument("--spares", default=r"^spare_\d+_\d+$")
     parser.add_argument("--spare-reach", type=float, default=12.0)
     parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--address-per-pin", action="store_true",
+                        help="choose the drain's row at each address pin rather than at the pair's row choice")
+    parser.add_argument("--late-select", default="",
+                        help="registers (by RTL name) that take the hold at their D pin rather than behind the grant")
     args = parser.parse_args()
 
     for path in [args.layout, args.layout_registers, args.grant, args.grant_registers, args.hold, args.hold_registers,
@@ -388,6 +392,7 @@ def main():
         return any(min(bin(word).count("1"), args.width - bin(word).count("1")) < 64 for word in value)
 
     group_ports = {net: bit for bit, (direction, net) in source.ports.items() if direction == "INPUT"} if args.group else {}
+    taps = {}
 
     def build(net, design=None, sims=None):
         design = design or source
@@ -398,16 +403,25 @@ def main():
         value = signatures(sims, net)
         driver = design.driver.get(net)
         kind = None if driver is None or driver[0] == PORT else design.cells[driver[0]].kind
+        # The group reads a layout net through a tap of its own beside the net's driver, so that
+        # its wires and loads stay off the signed-off net: a buffer, or an inverter straight on a
+        # register's output rather than through the inverters that the layout already has there.
         usable = [candidate for candidate in by_value.get(value, []) if candidate not in tainted]
         registered = [candidate for candidate in usable if layout.driver[candidate][0] != PORT
                       and layout.cells[layout.driver[candidate][0]].kind == "seq"]
-        if registered or (usable and not rare(value)):
-            made[key] = (registered or usable)[0]
-            return made[key]
         inverted = [candidate for candidate in by_value.get(invert(value), []) if candidate not in tainted
                     and layout.driver[candidate][0] != PORT and layout.cells[layout.driver[candidate][0]].kind == "seq"]
-        if inverted:
-            made[key] = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": inverted[0]}, "hold"))
+        # Inside the group, only a register's output serves: the layout computes some of the
+        # group's inner values too (the row after a stream's next word, for the SRAM addresses),
+        # but a net of the pair logic arrives some 200 ps after the registers that the group
+        # reads, and the hold then reached the grant too late (run lane-eco-3).
+        outer = design is not source or net in group_ports
+        if registered or inverted or (usable and not rare(value) and outer):
+            chosen, master = (registered[0], "BUFx2_ASAP7_75t_L") if registered else \
+                (inverted[0], "INVx2_ASAP7_75t_L") if inverted else (usable[0], "BUFx2_ASAP7_75t_L")
+            if (chosen, master) not in taps:
+                taps[(chosen, master)] = patch.output(patch.gate(master, {"A": chosen}, "tap"))
+            made[key] = taps[(chosen, master)]
             return made[key]
         if design is source and net in group_ports and not group_ports[net].startswith("pend_"):
             # A port of the group that no layout net carries is built from the patched lane's logic.
@@ -428,8 +442,8 @@ def main():
 
     for stream in range(5):
         hold_nets[stream] = build(source_outputs[stream])
-    compare_gates = len(patch.cells)
 
+    grant_of = {}
     for stream, (positive, negative) in select_nets.items():
         released = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": hold_nets[stream]}, "grant"))
         granted = patch.output(patch.gate("AND2x2_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
@@ -450,6 +464,7 @@ def main():
                     refused = patch.output(patch.gate("NAND2x1_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
                 patch.rewires[reader] = refused
                 moved += 1
+        grant_of[stream] = (granted, refused, released)
         points.append(f"read select {stream}: {positive} and {' '.join(negative) or 'no complement'}, {moved} readers to the grant")
 
     # SRAM ADDRESSES
@@ -485,7 +500,7 @@ def main():
     edited_sims = simulators(edited, layout_registers)
     wrong = [key for key in patched_ends
              if end_values(patched_sims, patched, patched_ends, key) != end_values(edited_sims, edited, layout_ends, key)]
-    for pair in (0, 1):
+    for pair in (0, 1) if not args.address_per_pin else ():
         lost = lost_value(pair)
         behind_selects = fan_out(edited, [select_nets[pair][0], select_nets[pair + 2][0]])
         keys = [key for key in wrong if key[0] == "I" and edited.cells[key[1]].kind == "macro"
@@ -620,6 +635,279 @@ def main():
     if wrong:
         raise PatchError(f"{len(wrong)} endpoints differ from the patched RTL after the patch, such as {endpoint_text(wrong[0])}")
 
+    # LATE SELECT
+    # An endpoint whose value passes a long chain behind the grant, such as a fill count's adders
+    # or an SRAM address behind the pair's row choice, takes the hold close to itself instead
+    # (Shannon expansion): its cone runs once as signed off, where the grant equals the read
+    # select, and once with the read held, where the grant's readers see constants, and a gate
+    # ahead of the endpoint picks by the hold. A register's pick drives its D pin; an SRAM pin's
+    # drives the head of the buffers and inverters in front of the pin, whose wiring stays. The
+    # variable is the stream's hold, or for an endpoint behind both streams of a pair, the pair's
+    # lost grant (select and hold of either stream; a pair selects one stream at a time, which
+    # the proof confirms). The cone's layout cells whose every endpoint is picked so read the
+    # signed-off nets again in place; the others are copied, and each copy keeps only the
+    # cells that the constants leave.
+    late_points = []
+    if args.late_select:
+        pattern = re.compile(args.late_select)
+        for pair in (0, 1):
+            lost_gates(pair)
+        edited = patch.edited()
+        records = {record["name"]: record for record in patch.cells}
+        root_of = {}
+        for stream, (granted, refused, released) in grant_of.items():
+            root_of[granted] = ("grant", stream)
+            if refused:
+                root_of[refused] = ("refused", stream)
+        for pair, (lost_net, kept_net) in lost_nets.items():
+            root_of[lost_net] = ("lost", pair)
+            root_of[kept_net] = ("kept", pair)
+
+        # The picked endpoints and the nets that their picks replace.
+        heads = []
+        for key in sorted(layout_ends, key=endpoint_text):
+            text = endpoint_text(key) if key[0] != "D" else key[1]
+            if key[0] == "O" or not pattern.search(text):
+                continue
+            reader = layout_ends[key]
+            net = edited.cells[reader[0]].pins[reader[1]]
+            if key[0] == "I":
+                while True:
+                    driver = edited.driver.get(net)
+                    if driver is None or driver[0] == PORT or driver[0].startswith("eco_") \
+                            or edited.cells[driver[0]].kind not in ("buf", "inv") or len(edited.loads[net]) != 1:
+                        break
+                    reader = (driver[0], edited.cells[driver[0]].inputs()[0])
+                    net = edited.cells[reader[0]].pins[reader[1]]
+            heads.append((text, reader, net))
+
+        def cone_of(nets):
+            cells, roots = set(), set()
+            stack, seen = list(nets), set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if net in root_of:
+                    roots.add(net)
+                    continue
+                driver = edited.driver.get(net)
+                if driver is None or driver[0] == PORT or edited.cells[driver[0]].kind not in ("buf", "inv", "comb"):
+                    continue
+                cells.add(driver[0])
+                cell = edited.cells[driver[0]]
+                stack += [cell.pins[pin] for pin in cell.inputs() if cell.pins[pin]]
+            return cells, roots
+
+        # Each head's variable, from the roots behind it.
+        by_variable = collections.defaultdict(list)
+        for text, reader, net in heads:
+            _, roots = cone_of([net])
+            kinds = {root_of[root] for root in roots}
+            streams = {number for kind, number in kinds if kind in ("grant", "refused")}
+            pairs = {number for kind, number in kinds if kind in ("lost", "kept")}
+            if not roots:
+                continue
+            if len(streams) == 1 and not pairs:
+                by_variable[("hold", next(iter(streams)))].append((text, reader, net))
+            elif len(pairs | {stream % 2 for stream in streams}) == 1 and streams <= {0, 1, 2, 3} \
+                    and next(iter(pairs | {stream % 2 for stream in streams})) in lost_nets:
+                by_variable[("lost", next(iter(pairs | {stream % 2 for stream in streams})))].append((text, reader, net))
+            else:
+                late_points.append(f"{text}: behind streams {sorted(streams)} and pairs {sorted(pairs)}, left as it is")
+
+        compiled = {}
+
+        def evaluate(cell, pin, values):
+            if cell.kind == "buf":
+                return values[cell.inputs()[0]]
+            if cell.kind == "inv":
+                return 1 - values[cell.inputs()[0]]
+            text = functions[cell.master][pin]
+            if text not in compiled:
+                compiled[text] = compile_function(text)
+            return eval(compiled[text], {"__builtins__": {}}, dict(values, MASK=1)) & 1
+
+        def simplify(cell, inputs):
+            # Each output as a constant, as one of the inputs, or None where a gate is needed.
+            free = [pin for pin, value in inputs.items() if not isinstance(value, int)]
+            outcome = {}
+            for pin in cell.outputs():
+                if not cell.pins.get(pin):
+                    continue
+                results = []
+                for combination in range(1 << len(free)):
+                    values = {input_pin: value if isinstance(value, int) else combination >> free.index(input_pin) & 1
+                              for input_pin, value in inputs.items()}
+                    results.append(evaluate(cell, pin, values))
+                follows = [input_pin for index, input_pin in enumerate(free)
+                           if all(result == combination >> index & 1 for combination, result in enumerate(results))]
+                outcome[pin] = results[0] if len(set(results)) == 1 else inputs[follows[0]] if follows else None
+            return outcome
+        ties = {}
+
+        def tie(level):
+            if level not in ties:
+                ties[level] = patch.output(patch.gate("TIEHIx1_ASAP7_75t_L" if level else "TIELOx1_ASAP7_75t_L", {}, "late"))
+            return ties[level]
+
+        def tied(inputs):
+            return {pin: tie(value) if isinstance(value, int) else value for pin, value in inputs.items()}
+        dropped = set()
+        for (kind, number), group in sorted(by_variable.items()):
+            if kind == "hold":
+                variable, complement = hold_nets[number], grant_of[number][2]
+                streams = {number}
+            else:
+                variable, complement = lost_nets[number]
+                streams = {number, number + 2}
+            cone, _ = cone_of([net for _, _, net in group])
+            ends = {reader for _, reader, _ in group}
+
+            def exclusive(name):
+                stack = [edited.cells[name].pins[pin] for pin in edited.cells[name].outputs() if edited.cells[name].pins.get(pin)]
+                seen = set()
+                while stack:
+                    net = stack.pop()
+                    if net in seen:
+                        continue
+                    seen.add(net)
+                    for load in edited.loads.get(net, ()):
+                        if load in ends:
+                            continue
+                        if load[0] == PORT or load[0] not in cone:
+                            return False
+                        cell = edited.cells[load[0]]
+                        stack += [cell.pins[pin] for pin in cell.outputs() if cell.pins.get(pin)]
+                return True
+            own = {name for name in cone if exclusive(name)}
+            order, placed = [], set()
+
+            def visit(name):
+                if name in placed:
+                    return
+                placed.add(name)
+                cell = edited.cells[name]
+                for pin in cell.inputs():
+                    driver = edited.driver.get(cell.pins[pin])
+                    if driver and driver[0] in cone:
+                        visit(driver[0])
+                order.append(name)
+            for name in sorted(cone):
+                visit(name)
+
+            def root_value(net, held):
+                kind_of_root, root_number = root_of[net]
+                if kind_of_root in ("lost", "kept"):
+                    return int(held) if kind_of_root == "lost" else int(not held)
+                if root_number not in streams:
+                    raise PatchError(f"the late select of {kind} {number} reads the grant of stream {root_number}")
+                return None
+
+            counts = collections.Counter()
+            versions = {}
+            for held in (False, True):
+                value_of = {}
+                for name in order:
+                    cell = edited.cells[name]
+                    inputs = {}
+                    for pin in cell.inputs():
+                        net = cell.pins[pin]
+                        if net in root_of:
+                            constant = root_value(net, held)
+                            if constant is not None:
+                                inputs[pin] = constant
+                            elif held:
+                                inputs[pin] = 0 if root_of[net][0] == "grant" else 1
+                            elif name in layout.cells:
+                                inputs[pin] = layout.cells[name].pins[pin]
+                            else:
+                                raise PatchError(f"new gate {name} reads the grant inside a late select")
+                        else:
+                            inputs[pin] = value_of.get(net, net)
+                    if not held and name in own and name in layout.cells and all(not isinstance(v, int) for v in inputs.values()):
+                        # Back on the signed-off nets, in place.
+                        for pin, net in inputs.items():
+                            if net == layout.cells[name].pins[pin]:
+                                patch.rewires.pop((name, pin), None)
+                            else:
+                                patch.rewires[(name, pin)] = net
+                        counts["in place"] += 1
+                        continue
+                    outcome = simplify(cell, inputs)
+                    needed = [pin for pin, value in outcome.items() if value is None]
+                    if not held and name in own and name in records:
+                        # A new gate of the patch that only the picked endpoints read.
+                        if needed:
+                            records[name]["pins"].update(tied(inputs))
+                            counts["in place"] += 1
+                        else:
+                            dropped.add(name)
+                            for pin, value in outcome.items():
+                                value_of[cell.pins[pin]] = value
+                        continue
+                    if not held and name in own:
+                        for pin, net in tied(inputs).items():
+                            if net == layout.cells[name].pins[pin]:
+                                patch.rewires.pop((name, pin), None)
+                            else:
+                                patch.rewires[(name, pin)] = net
+                        counts["in place"] += 1
+                        continue
+                    if needed:
+                        record = patch.gate(cell.master, tied(inputs), "late")
+                        counts["held copies" if held else "copies"] += 1
+                        for pin in needed:
+                            outcome[pin] = record["pins"][pin]
+                    for pin, value in outcome.items():
+                        value_of[cell.pins[pin]] = value
+                versions[held] = value_of
+
+            for text, reader, net in group:
+                selected, held_value = versions[False].get(net, net), versions[True].get(net, net)
+                if isinstance(selected, int) and isinstance(held_value, int):
+                    raise PatchError(f"{text}: both sides of its late select are constant")
+                if held_value == 0:
+                    record = patch.gate("AND2x2_ASAP7_75t_L", {"A": complement, "B": selected}, "late")
+                elif held_value == 1:
+                    record = patch.gate("OR2x2_ASAP7_75t_L", {"A": variable, "B": selected}, "late")
+                elif selected == 0:
+                    record = patch.gate("AND2x2_ASAP7_75t_L", {"A": variable, "B": held_value}, "late")
+                elif selected == 1:
+                    record = patch.gate("OR2x2_ASAP7_75t_L", {"A": complement, "B": held_value}, "late")
+                else:
+                    record = patch.gate("AO22x1_ASAP7_75t_L", {"A1": variable, "A2": held_value, "B1": complement, "B2": selected}, "late")
+                patch.rewires[reader] = patch.output(record)
+            late_points.append(f"{kind} {number}: {len(group)} endpoints, a cone of {len(cone)} cells "
+                               f"({counts['in place']} on the select in place, {counts['copies']} copied, "
+                               f"{counts['held copies']} kept for the held read)")
+        patch.cells = [record for record in patch.cells if record["name"] not in dropped]
+        # Gates of the patch that nothing reads any more go too.
+        while True:
+            read = set(patch.rewires.values())
+            for record in patch.cells:
+                read.update(net for pin, net in record["pins"].items() if pin not in record["outputs"])
+            unread = [record for record in patch.cells if record["group"] in ("grant", "address", "late")
+                      and not any(record["pins"][pin] in read for pin in record["outputs"])]
+            if not unread:
+                break
+            names = {record["name"] for record in unread}
+            patch.cells = [record for record in patch.cells if record["name"] not in names]
+        # A copied cell with two outputs, such as a full adder, may have one that nothing reads:
+        # that pin stays open.
+        for record in patch.cells:
+            for pin in list(record["outputs"]):
+                if len(record["outputs"]) > 1 and record["pins"][pin] not in read:
+                    del record["pins"][pin]
+                    record["outputs"].remove(pin)
+        edited = patch.edited()
+        edited_sims = simulators(edited, layout_registers)
+        wrong = [key for key in patched_ends
+                 if end_values(patched_sims, patched, patched_ends, key) != end_values(edited_sims, edited, layout_ends, key)]
+        if wrong:
+            raise PatchError(f"{len(wrong)} endpoints differ from the patched RTL after the late select, such as {endpoint_text(wrong[0])}")
+
     # PROOF
     write_netlist(edited, patched.header, args.netlist, args.top, args.skip_ports)
     names = point_names(patched_ends, patched_registers)
@@ -660,9 +948,16 @@ def main():
             moved.append((sum(x for x, _ in points_seen) / len(points_seen), sum(y for _, y in points_seen) / len(points_seen))
                          if points_seen else spots[index])
         spots = moved
+    for index, record in enumerate(patch.cells):
+        if record["group"] == "tap":
+            spots[index] = layout.cells[layout.driver[record["pins"]["A"]][0]].centre()
     free = [cell for cell in layout.cells.values() if re.match(args.spares, cell.name) and cell.kind in ("comb", "inv")]
+    # Only the gates at the patch points may take spares: the compare group stands together, and the
+    # late selects' gates sit on paths too short of time for a spare's weak drive.
     options = []
     for index, record in enumerate(patch.cells):
+        if record["group"] in ("hold", "late"):
+            continue
         function = Cell("", record["master"], blocks).function
         for spare in free:
             if spare.function == function:
@@ -706,7 +1001,9 @@ def main():
         *[f"  {line}" for line in points],
         f"address points: {len(addresses)}",
         *[f"  {line}" for line in addresses],
-        f"new gates: {len(patch.cells)} ({compare_gates} compare, {groups['grant']} grant, {groups['address']} address), "
+        f"late selects: {len(late_points)}",
+        *[f"  {line}" for line in late_points],
+        f"new gates: {len(patch.cells)} ({groups['hold']} compare, {groups['tap']} taps, {groups['grant']} grant, {groups['address']} address, {groups['late']} late select), "
         f"{len(taken)} of them on spares",
         "new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())),
         f"layout nets read by the compare group: {reused}",

@@ -2,7 +2,7 @@ include = "signoff/dsc_lane.limits.toml"
 design = "designs/dsc_lane_eco.json"
 
 [files]
-synth = "build/eco/synth/dsc_lane.v"
+synth = "build/dsc_lane_eco/synth/dsc_lane.v"
 def = "build/dsc_lane_eco/final/dsc_lane.def"
 gds = "build/dsc_lane_eco/final/dsc_lane.gds"
 
@@ -78,11 +78,10 @@ plusargs = [
 workload = "test=workload"
 
 # LATE CHANGE
-# The ECO is a patch on the signed-off lane: its outline and pins, which the top and its views
-# keep, and its placement and clock tree stay as signed off.
+# The ECO starts from the signed-off lane, whose outline and pins the top and its views keep.
 [frozen]
 start = "build/dsc_lane/final/dsc_lane.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["pins", "pin_order", "outline"]
 
 # The patched synthesis adds about 1,540 cells to the frozen 25,843 (27,382), almost all of them
 # the compares of eight pending commits against four candidate rows of each stream and the

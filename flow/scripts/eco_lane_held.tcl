@@ -347,7 +347,7 @@ set antennas [check_antennas]
 # path through a new cell misses setup, or hold by less than the flow's hold margin, and every
 # start cell is dont_touch for it, so that it sizes and buffers the new cells and their nets alone.
 set_propagated_clock [all_clocks]
-set extraction [list -ext_model_file $::env(RCX_RULES)]
+set extraction [list -ext_model_file $::env(RCX_RULES) -for_timing]
 extract_parasitics {*}$extraction
 proc new_path_misses {new_cells hold_margin} {
   set misses 0
