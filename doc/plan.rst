@@ -303,16 +303,27 @@ top unchanged.
   before the compare and added the increment there; its compare then lay behind the memory flag's
   fan-out and read-grant slack fell to +60.4 ps (run signoff-3). Comparing first costs about 780
   cells more in synthesis and gives +153.1 ps on sign-off's parasitics (run lane-eco-2).
-- A patch on the signed-off placement (``make lane-eco-patch``) needs 1,809 gates, because synthesis
-  folded the read grant into every cone that it steers and no net of the layout carries it. Placed
-  in the reserve, spread or padded, these did not route at the pair channels' mouths (53 router
-  violations at best, run lane-eco-1).
-- ``make lane-eco`` therefore places and routes the patched netlist on the signed-off lane's
-  floorplan. Outline, pins, SRAMs, grid, taps and spare groups stand exactly where they stood, so
-  the lane's views keep their ports and the top keeps its netlist and placement. Its GDS is merged
-  again on the new lane (``make core-eco``). The late change's lane repairs the slew and load
-  limits once more between global and detailed routing, where global route's timing repair had
-  left one slew miss (run lane-eco-2); the frozen lane's route stage is left as signed off.
+- ``make lane-eco`` makes the released change (release 1.0): the patched netlist placed anew on the
+  signed-off floorplan (run lane-eco-2). ``make lane-eco-held``, outside ``make signoff``, makes it
+  as a patch on the signed-off lane database, whose placement and clock tree are held. The read grant's five selects each have one net in the layout, found by
+  their values against syntheses of the RTL that keep the read grant's and the commit unit's ports.
+  Their readers move to the grant (select and not hold), except the gates that update the read
+  grant's own alternation registers. Where a pair's SRAM address chose the drain's row by the
+  requests alone, one net a pair makes that choice, and it is anded with the pair's kept grant. The
+  compare is a group of its own (``eco/layout``), which chooses each stream's two rows before
+  comparing and stands in the upper part of pair 0's channel, beside the streams' registers. It
+  reads the layout through taps of its own beside the drivers, and inside the group only registers:
+  a row that the pair logic computes for the SRAM address arrived 260 ps after the register and
+  left setup 115 ps short. The patched layout netlist is proved equal to the patched synthesis
+  before layout (run lane-eco-3).
+- Every start cell is held, the clock nets are ``dont_touch`` while the router works, the changed
+  nets take an incremental route, the corners of the channel's mouth keep 20% of their tracks from
+  them, and the nets around any violation the router leaves are routed again. Timing repair sizes and
+  buffers the new cells alone. The first patch, which copied the cones of 245 endpoints (1,809
+  gates) to the channel mouths, did not route (run lane-eco-1), and release 1.0 placed the patched
+  netlist anew on the signed-off floorplan (run lane-eco-2). The held patch routes clean and its
+  lane passes sign-off with placement and clock tree frozen at +15.3 ps setup (run lane-eco-3); the
+  top on it and the release run are still to do.
 - The patched design has its own sign-off configurations, ``dsc_lane_eco`` and ``dsc_core_eco``,
   with the same locked limits as the frozen ones. ``make eco-function`` runs their design and
   testbench checks.

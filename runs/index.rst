@@ -192,3 +192,13 @@ overflow, or the placer's density overflow where no routing ran.
      - 11 (top, global route)
      - 0
      - lane 7,875, ECO'd lane 8,083
+   * - :doc:`lane-eco-3`
+     - a6ab46e
+     - late change as a patch on the held lane (``make lane-eco-held``, outside ``make signoff``):
+       routed, lane sign-off with placement and clock tree frozen; the top on it not run
+     - +15.3 (sign-off), +1.4 (router)
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - lane 31,428 cells, 1,414 added
