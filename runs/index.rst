@@ -195,7 +195,7 @@ overflow, or the placer's density overflow where no routing ran.
    * - :doc:`lane-eco-3`
      - a6ab46e
      - late change as a patch on the held lane (``make lane-eco-held``, outside ``make signoff``):
-       routed, lane sign-off with placement and clock tree frozen; the top on it not run
+       routed, lane SIGNOFF PASS with placement and clock tree frozen; the top on it not run
      - +15.3 (sign-off), +1.4 (router)
      - 0
      - +12.3

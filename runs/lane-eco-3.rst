@@ -175,7 +175,8 @@ summary:
             setup_slack_ns=0.015296 hold_slack_ns=0.012282 timed_endpoints=28212
    SIGNOFF FAIL dsc_lane_eco_held (not signed off): 29 passed; failed: record
 
-A second run with ``--record`` writes the held lane's row to runs/signoff.csv (RECORD_RESULT).
+A second run with ``--record`` wrote the held lane's row to runs/signoff.csv with the same figures and
+ended ``SIGNOFF PASS dsc_lane_eco_held: 29 passed``.
 
 What is not done
 ----------------

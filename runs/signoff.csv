@@ -53,3 +53,16 @@ dsc_lane_eco,setup_slack_ns,0.053174
 dsc_lane_eco,synth_cells,27378
 dsc_lane_eco,timed_endpoints,28212
 dsc_lane_eco,wire_length_um,351618
+dsc_lane_eco_held,bench_macs_per_cycle,16
+dsc_lane_eco_held,cell_area_um2,5206.55
+dsc_lane_eco_held,core_area_um2,14927.6
+dsc_lane_eco_held,die_area_um2,15303.2
+dsc_lane_eco_held,excepted_endpoints,0
+dsc_lane_eco_held,exceptions,2
+dsc_lane_eco_held,hold_slack_ns,0.012282
+dsc_lane_eco_held,period_ns,1.111
+dsc_lane_eco_held,power_mw,36.2195
+dsc_lane_eco_held,setup_slack_ns,0.015296
+dsc_lane_eco_held,synth_cells,27378
+dsc_lane_eco_held,timed_endpoints,28212
+dsc_lane_eco_held,wire_length_um,336599
