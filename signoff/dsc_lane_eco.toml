@@ -2,9 +2,9 @@ include = "signoff/dsc_lane.limits.toml"
 design = "designs/dsc_lane_eco.json"
 
 [files]
-synth = "build/dsc_lane_eco/synth/dsc_lane.v"
-def = "build/dsc_lane_eco/final/dsc_lane.def"
-gds = "build/dsc_lane_eco/final/dsc_lane.gds"
+synth = "build/eco/synth/dsc_lane.v"
+def = "build/dsc_lane_eco_held/final/dsc_lane.def"
+gds = "build/dsc_lane_eco_held/final/dsc_lane.gds"
 
 [[mode]]
 name = "func"
@@ -78,10 +78,13 @@ plusargs = [
 workload = "test=workload"
 
 # LATE CHANGE
-# The ECO starts from the signed-off lane, whose outline and pins the top and its views keep.
+# The late change as a patch on the signed-off lane (make lane-eco-held, outside make signoff):
+# its outline and pins, which the top and its views keep, and its placement and clock tree stay
+# as signed off. Its setup is not met (run lane-eco-3), so this run is a record of the attempt and
+# not a sign-off of the released ECO, which is signoff/dsc_lane_eco.toml.
 [frozen]
 start = "build/dsc_lane/final/dsc_lane.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The patched synthesis adds about 1,540 cells to the frozen 25,843 (27,382), almost all of them
 # the compares of eight pending commits against four candidate rows of each stream and the
