@@ -41,16 +41,16 @@ readme-picture: core-picture lane-final
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the lane to GDS and its views, the lane's whole run, the top on those
-# views, the top's whole run, then the late change: the patched lane on the signed-off lane's
-# floorplan, its whole run, the top's GDS merged again on it and the top's whole run on its
-# views. Then the project's own checks on both designs and the hand-off folders. Outside
+# views, the top's whole run, then the late change: the patch on the signed-off lane's database
+# with its placement and clock tree held, its whole run, the top's GDS merged again on it and the
+# top's whole run on its views. Then the project's own checks on both designs and the hand-off folders. Outside
 # continuous integration; one whole run at a time. Each run writes its figures to
 # runs/signoff.csv; SIGNOFF_RECORD= compares them with the committed figures instead, which
 # shows that a rebuild repeats them, and SIGNOFF_RECORD=--release runs each configuration with
 # the release bars, which compare the figures with the committed record too and allow nothing
 # open. SIGNOFF_RUN_NAME names the run in the hand-off manifests.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_RUN_NAME ?= signoff-4
+SIGNOFF_RUN_NAME ?= signoff-5
 
 signoff:
 	$(MAKE) --no-print-directory lane-final

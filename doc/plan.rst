@@ -303,9 +303,10 @@ top unchanged.
   before the compare and added the increment there; its compare then lay behind the memory flag's
   fan-out and read-grant slack fell to +60.4 ps (run signoff-3). Comparing first costs about 780
   cells more in synthesis and gives +153.1 ps on sign-off's parasitics (run lane-eco-2).
-- ``make lane-eco`` makes the released change (release 1.0): the patched netlist placed anew on the
-  signed-off floorplan (run lane-eco-2). ``make lane-eco-held``, outside ``make signoff``, makes it
-  as a patch on the signed-off lane database, whose placement and clock tree are held. The read grant's five selects each have one net in the layout, found by
+- ``make lane-eco`` makes the released change (release 1.1) as a patch on the signed-off lane
+  database, whose placement and clock tree are held (run lane-eco-3). Release 1.0 placed the
+  patched netlist anew on the signed-off floorplan (run lane-eco-2), which ``make lane-eco-replace``
+  still does, outside ``make signoff``. The read grant's five selects each have one net in the layout, found by
   their values against syntheses of the RTL that keep the read grant's and the commit unit's ports.
   Their readers move to the grant (select and not hold), except the gates that update the read
   grant's own alternation registers. Where a pair's SRAM address chose the drain's row by the
@@ -322,8 +323,7 @@ top unchanged.
   buffers the new cells alone. The first patch, which copied the cones of 245 endpoints (1,809
   gates) to the channel mouths, did not route (run lane-eco-1), and release 1.0 placed the patched
   netlist anew on the signed-off floorplan (run lane-eco-2). The held patch routes clean and its
-  lane passes sign-off with placement and clock tree frozen at +15.3 ps setup (run lane-eco-3); the
-  top on it and the release run are still to do.
+  lane passes sign-off with placement and clock tree frozen at +15.3 ps setup (run lane-eco-3).
 - The patched design has its own sign-off configurations, ``dsc_lane_eco`` and ``dsc_core_eco``,
   with the same locked limits as the frozen ones. ``make eco-function`` runs their design and
   testbench checks.

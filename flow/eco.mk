@@ -11,7 +11,7 @@ ECO_RTL_KEY := $(firstword $(shell { cat $(LANE_RTL); awk '/^\+\+\+ / { keep = (
 ECO_KEY_SYNTH := $(call stage_key,eco-synth $(ECO_RTL_KEY),$(LANE_FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(LANE_PARAMS) $(LANE_DONT_USE) $(LANE_LEAK_PRICE) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS))
 ECO_STAMP_SYNTH = $(ECO_SYNTH)/.key.$(ECO_KEY_SYNTH)
 
-.PHONY: eco-synth eco-borders eco-group lane-eco lane-eco-held lane-eco-held-picture eco-faults lane-eco-patch core-eco core-eco-merge eco-read-grant eco-flat-timing eco-checks
+.PHONY: eco-synth eco-borders eco-group lane-eco lane-eco-picture lane-eco-replace eco-faults lane-eco-patch core-eco core-eco-merge eco-read-grant eco-flat-timing eco-checks
 
 eco-synth: $(ECO_STAMP_SYNTH)
 
@@ -127,27 +127,25 @@ $(PATCH_ECO_STAMP): | $(ECO_STAMP_SYNTH) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
 	echo "wall_time_s $$(( $$(date +%s) - $$(cat $(PATCH_ECO_PATCH)/began) ))" | tee -a $(PATCH_ECO_PATCH)/figures.txt
 	touch $@
 
-# LANE ECO
-# Release 1.0's late change, which make signoff signs off: the patched netlist is placed and
-# routed again on the signed-off lane's floorplan, whose outline, pins, SRAMs, grid, taps and
-# spare groups come from the same scripts and stand exactly where they stood, while the standard
-# cells are placed anew (run lane-eco-2). The patch on the signed-off placement (lane-eco-patch)
-# left 53 router violations at the pair channels' mouths (run lane-eco-1), and the patch on the
-# held lane (lane-eco-held) routes clean but misses setup (run lane-eco-3).
-ECO_BUILD = build/dsc_lane_eco
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_ABSTRACT = $(ECO_BUILD)/abstract
-ECO_LANE_ARGS = LANE_BUILD=$(ECO_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final LANE_ROUTE_SLEW_REPAIR=1
+# LANE ECO BY RE-PLACEMENT
+# Release 1.0's late change, kept for the record outside make signoff: the patched netlist is
+# placed and routed again on the signed-off lane's floorplan, whose outline, pins, SRAMs, grid,
+# taps and spare groups come from the same scripts and stand exactly where they stood, while the
+# standard cells are placed anew (run lane-eco-2): 25,611 cells moved and a clock tree one
+# buffer level deeper. Release 1.1 signs off the patch on the held lane below instead.
+REPLACE_BUILD = build/dsc_lane_eco_replace
+REPLACE_ABSTRACT = $(REPLACE_BUILD)/abstract
+REPLACE_LANE_ARGS = LANE_BUILD=$(REPLACE_BUILD) LANE_RTL_DIR=$(ECO_SOURCE)/rtl/lane LANE_ABSTRACT_STAGE=6_final LANE_ROUTE_SLEW_REPAIR=1
 
-lane-eco: $(ECO_SOURCE_STAMP)
-	$(MAKE) --no-print-directory lane-final lane-abstract $(ECO_LANE_ARGS)
-	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins_signed_off.txt
-	awk '/^ *PIN /,/^ *END /' $(ECO_ABSTRACT)/dsc_lane.lef > $(ECO_ABSTRACT)/pins.txt
-	test -s $(ECO_ABSTRACT)/pins.txt && cmp $(ECO_ABSTRACT)/pins_signed_off.txt $(ECO_ABSTRACT)/pins.txt \
-	  || { echo 'lane-eco: the pins of the LEF differ from the signed-off LEF'; exit 1; }
+lane-eco-replace: $(ECO_SOURCE_STAMP)
+	$(MAKE) --no-print-directory lane-final lane-abstract $(REPLACE_LANE_ARGS)
+	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(REPLACE_ABSTRACT)/pins_signed_off.txt
+	awk '/^ *PIN /,/^ *END /' $(REPLACE_ABSTRACT)/dsc_lane.lef > $(REPLACE_ABSTRACT)/pins.txt
+	test -s $(REPLACE_ABSTRACT)/pins.txt && cmp $(REPLACE_ABSTRACT)/pins_signed_off.txt $(REPLACE_ABSTRACT)/pins.txt \
+	  || { echo 'lane-eco-replace: the pins of the LEF differ from the signed-off LEF'; exit 1; }
 
 # LANE ECO ON THE HELD LANE
-# The late change as a patch on the signed-off lane database (build/dsc_lane/final), which is
+# Release 1.1's late change, which make signoff signs off: a patch on the signed-off lane database (build/dsc_lane/final), which is
 # only read. Two syntheses with kept borders give the read select of the frozen RTL and the
 # compare of the patched RTL at their module ports; the compare group of eco/layout is
 # synthesized alone. The patch script finds the layout nets of the read selects by their values,
@@ -157,7 +155,10 @@ lane-eco: $(ECO_SOURCE_STAMP)
 # layout script then places the new cells with every start cell held, routes the changed nets
 # and keeps the clock nets as they are; the lane's own final steps, export and view scripts
 # follow, and the LEF's pins must equal the signed-off LEF's (run lane-eco-3).
-HELD_BUILD = build/dsc_lane_eco_held
+HELD_BUILD = build/dsc_lane_eco
+ECO_BUILD = $(HELD_BUILD)
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_ABSTRACT = $(ECO_BUILD)/abstract
 HELD_FINAL = $(HELD_BUILD)/final
 HELD_ABSTRACT = $(HELD_BUILD)/abstract
 HELD_PATCH = $(HELD_BUILD)/patch
@@ -237,12 +238,12 @@ HELD_START_FILES = $(LANE_FINAL)/dsc_lane.odb $(LANE_FINAL)/dsc_lane.sdc $(LANE_
 HELD_KEY := $(call stage_key,$(ECO_KEY_SYNTH) $(ECO_KEY_BORDERS) $(ECO_KEY_GROUP),$(HELD_SCRIPTS) $(wildcard $(HELD_START_FILES)),$(LANE_LEFS) $(ECO_LATE_SELECT) $(ECO_ADDRESS_PER_PIN) $(ECO_HOLD_HEIGHT) $(ECO_DENSITY) $(ECO_MOUTH_ADJUST) $(ECO_REROUTE_ROUNDS) $(ECO_REROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS))
 HELD_STAMP = $(HELD_STAMPS)/eco.$(HELD_KEY)
 
-# The database, its views and its figures are made whatever its timing; lane-eco-held then fails
-# while a path through a new cell misses setup or hold, as it does in run lane-eco-3.
-lane-eco-held: $(HELD_STAMP)
+# The database, its views and its figures are made whatever its timing; lane-eco then fails
+# while a path through a new cell misses setup or hold, as it did in the first tries of run lane-eco-3.
+lane-eco: $(HELD_STAMP)
 	cat $(HELD_PATCH)/figures.txt
 	@grep -q '^new_path_misses 0$$' $(HELD_PATCH)/figures.txt \
-	  || { echo "lane-eco-held: $$(grep '^new_path_misses' $(HELD_PATCH)/figures.txt) paths through new cells miss timing"; exit 1; }
+	  || { echo "lane-eco: $$(grep '^new_path_misses' $(HELD_PATCH)/figures.txt) paths through new cells miss timing"; exit 1; }
 
 $(HELD_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CURDIR)/$(LANE_FINAL)/dsc_lane.odb
 	rm -rf $(HELD_STAMPS) $(HELD_PATCH) $(HELD_WORK) $(HELD_FINAL) $(HELD_ABSTRACT)
@@ -271,7 +272,7 @@ $(HELD_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CU
 	  || { tail -30 $(HELD_PATCH)/eco.log; exit 1; }
 	cat $(HELD_PATCH)/figures.txt
 	@for figure in drc_violations antenna_violations cells_moved cells_removed cells_resized; do \
-	  grep -q "^$$figure 0$$" $(HELD_PATCH)/figures.txt || { echo "lane-eco-held: $$figure is not 0"; exit 1; }; done
+	  grep -q "^$$figure 0$$" $(HELD_PATCH)/figures.txt || { echo "lane-eco: $$figure is not 0"; exit 1; }; done
 	$(HELD_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(HELD_PATCH)/final.log 2>&1 \
 	  || { tail -30 $(HELD_PATCH)/final.log; exit 1; }
 	for view in odb def v gds sdc; do cp $(HELD_RESULTS)/6_final.$$view $(HELD_FINAL)/dsc_lane.$$view; done
@@ -279,8 +280,8 @@ $(HELD_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CU
 	  $(HELD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_export.tcl > $(HELD_FINAL)/export.log 2>&1 \
 	  || { tail -30 $(HELD_FINAL)/export.log; exit 1; }
 	@$(call pnr_log_check,$(HELD_PATCH)/*.log $(HELD_LOGS)/6_*.log $(HELD_FINAL)/export.log) \
-	  || { echo 'lane-eco-held: a constraint matched nothing, or a step failed'; exit 1; }
-	@! grep -H 'Warning' $(HELD_FINAL)/setup_check.txt || { echo 'lane-eco-held: the constraints leave paths or ports untimed'; exit 1; }
+	  || { echo 'lane-eco: a constraint matched nothing, or a step failed'; exit 1; }
+	@! grep -H 'Warning' $(HELD_FINAL)/setup_check.txt || { echo 'lane-eco: the constraints leave paths or ports untimed'; exit 1; }
 	grep -v set_driving_cell $(LANE_FUNC_SDC) > $(HELD_ABSTRACT)/dsc_lane_views.sdc
 	LANE_RESULTS=$(HELD_RESULTS) LANE_ABSTRACT=$(HELD_ABSTRACT) LANE_VIEW_SDC=$(HELD_ABSTRACT)/dsc_lane_views.sdc \
 	LANE_ABSTRACT_STAGE=6_final LANE_VIEW_SPEF=$(CURDIR)/$(HELD_FINAL)/dsc_lane.spef LANE_VIEW_LIBERTY=0 \
@@ -298,14 +299,14 @@ $(HELD_STAMP): | $(ECO_STAMP_SYNTH) $(ECO_STAMP_BORDERS) $(ECO_STAMP_GROUP) $(CU
 	awk '/^ *PIN /,/^ *END /' $(LANE_ABSTRACT)/dsc_lane.lef > $(HELD_ABSTRACT)/pins_signed_off.txt
 	awk '/^ *PIN /,/^ *END /' $(HELD_ABSTRACT)/dsc_lane.lef > $(HELD_ABSTRACT)/pins.txt
 	test -s $(HELD_ABSTRACT)/pins.txt && cmp $(HELD_ABSTRACT)/pins_signed_off.txt $(HELD_ABSTRACT)/pins.txt \
-	  || { echo 'lane-eco-held: the pins of the LEF differ from the signed-off LEF'; exit 1; }
+	  || { echo 'lane-eco: the pins of the LEF differ from the signed-off LEF'; exit 1; }
 	cat $(HELD_FINAL)/timing.txt $(HELD_FINAL)/stats.txt $(HELD_PATCH)/figures.txt
 	echo "wall_time_s $$(( $$(date +%s) - $$(cat $(HELD_PATCH)/began) ))" | tee -a $(HELD_PATCH)/figures.txt
 	touch $@
 
 # PICTURE
-# The held lane's cells, with the late change's new cells and the spares that it took in colour,
-# committed as doc/images/dsc_lane_eco_held.png.
+# The ECO'd lane's cells, with the late change's new cells and the spares that it took in colour,
+# committed as doc/images/dsc_lane_eco.png.
 HELD_PICTURE = $(HELD_BUILD)/pictures/final.png
 
 $(HELD_PICTURE): $(HELD_STAMP) scripts/eco_picture.py
@@ -313,9 +314,9 @@ $(HELD_PICTURE): $(HELD_STAMP) scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(HELD_FINAL)/dsc_lane.def --lef $(LANE_LEFS) --out $@ \
 	  --highlight "^eco_$$(awk '$$1 == "spare" { printf "|^%s$$", $$2 }' $(HELD_PATCH)/edits.tsv)"
 
-lane-eco-held-picture: $(HELD_PICTURE)
+lane-eco-picture: $(HELD_PICTURE)
 	mkdir -p doc/images
-	convert $(HELD_PICTURE) -resize 860x doc/images/dsc_lane_eco_held.png
+	convert $(HELD_PICTURE) -resize 860x doc/images/dsc_lane_eco.png
 
 # BAD INPUTS OF THE PATCH
 # A compare group whose logic differs from the patched commit unit's must stop the patch script,

@@ -167,7 +167,7 @@ handoff: lane-final core-final
 
 # LATE CHANGE
 HANDOFF_ECO_LANE_RECORDS = $(HANDOFF_ECO_LANE_SIGNOFF)/report.json $(HANDOFF_ECO_CORE_SIGNOFF)/report.json
-$(eval $(call handoff_lane,dsc_lane_eco,$(HANDOFF_ECO_LANE_FINAL),$(HANDOFF_ECO_LANE_ABSTRACT),$(HANDOFF_ECO_LANE_SIGNOFF),$(HANDOFF_ECO_LANE_RECORDS),$(HANDOFF_ECO_RUN),lane-eco,lane-eco-abstract))
+$(eval $(call handoff_lane,dsc_lane_eco,$(HANDOFF_ECO_LANE_FINAL),$(HANDOFF_ECO_LANE_ABSTRACT),$(HANDOFF_ECO_LANE_SIGNOFF),$(HANDOFF_ECO_LANE_RECORDS),$(HANDOFF_ECO_RUN),lane-eco,lane-eco))
 $(eval $(call handoff_top,dsc_core_eco,$(HANDOFF_ECO_CORE_FINAL),$(HANDOFF_ECO_LANE_ABSTRACT),$(HANDOFF_ECO_CORE_SIGNOFF),$(HANDOFF_ECO_CORE_SIGNOFF)/report.json,$(HANDOFF_ECO_RUN),core-eco))
 
 handoff-eco: $(HANDOFF_ECO_LAYOUTS)
