@@ -194,11 +194,22 @@ overflow, or the placer's density overflow where no routing ran.
      - lane 7,875, ECO'd lane 8,083
    * - :doc:`lane-eco-3`
      - a6ab46e
-     - late change as a patch on the held lane (``make lane-eco-held``, outside ``make signoff``):
-       routed, lane SIGNOFF PASS with placement and clock tree frozen; the top on it not run
+     - late change as a patch on the held lane (``make lane-eco-held``, ``make lane-eco`` from
+       ef120ef): routed, lane SIGNOFF PASS with placement and clock tree frozen; the top on it in
+       signoff-5
      - +15.3 (sign-off), +1.4 (router)
      - 0
      - +12.3
      - 0
      - 0
-     - lane 31,428 cells, 1,414 added
+     - ECO'd lane 8,015 (31,428 cells, 1,414 added)
+   * - :doc:`signoff-5`
+     - 5c758c6
+     - release 1.1: make signoff from a clean checkout with the release bars, every level, flat timing,
+       checks, hand-off; the late change as the held-lane patch; read-grant check a miss (+57.0)
+     - +55.0 lane, +182.6 top, +55.0 flat; ECO'd +15.3, +182.6, +15.3
+     - 0
+     - +10.8 lane, +8.7 top, +9.7 flat; ECO'd +12.3, +8.7, +9.7
+     - 11 (top, global route)
+     - 0
+     - lane 7,875, ECO'd lane 8,015

@@ -3,8 +3,9 @@ Lane ECO 3: the late change as a patch on the held lane
 
 Release 1.0 placed the patched lane's standard cells anew on the signed-off floorplan (run lane-eco-2).
 This run makes the late change a patch on the signed-off lane database instead, with every start cell
-held and the clock nets kept as routed. It stands in ``make lane-eco-held`` (build/dsc_lane_eco_held),
-outside ``make signoff``, whose ECO'd lane stays release 1.0's ``make lane-eco``. The adopted try was
+held and the clock nets kept as routed. It was made as ``make lane-eco-held`` (build/dsc_lane_eco_held),
+outside ``make signoff``; from commit ef120ef it is ``make lane-eco`` (build/dsc_lane_eco), the late
+change that ``make signoff`` signs off, and release 1.1 (run signoff-5). The adopted try was
 made on this machine on 8 threads from the lane that ``make lane-final`` rebuilt from a clean build
 folder, with the sources of commit a6ab46e (whose make file differs from the run's only in comments
 and in the defaults of the two late-select settings, which the run set on the command line to the
@@ -159,7 +160,8 @@ Sign-off of the held lane
 -------------------------
 
 ``signoff run signoff/dsc_lane_eco_held.toml`` (``[frozen]`` keeps pins, pin order, outline, placement
-and clock tree) on the adopted try, on 8 threads. The first run passed 29 checks and failed only
+and clock tree; the file became ``signoff/dsc_lane_eco.toml`` in commit ef120ef) on the adopted try, on
+8 threads. The first run passed 29 checks and failed only
 ``record``, since runs/signoff.csv had no row for the held lane yet; the figures of that run, from its
 summary:
 
@@ -178,13 +180,64 @@ summary:
 A second run with ``--record`` wrote the held lane's row to runs/signoff.csv with the same figures and
 ended ``SIGNOFF PASS dsc_lane_eco_held: 29 passed``.
 
+Across both levels (run signoff-5)
+----------------------------------
+
+With the held lane as ``make lane-eco``, ``make lane-eco`` rebuilt the same DEF and netlist (byte for
+byte) under build/dsc_lane_eco, and its sign-off under ``signoff/dsc_lane_eco.toml`` repeated the
+figures above. The top on it and the flat timing, first in the working build and then in the
+clean-checkout release run signoff-5 (same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design (signoff-4, -5)
+     - lane-eco-2, re-placed (signoff-4)
+     - this run, held (signoff-5)
+   * - Mean clock insertion at the lane's registers, SS / TT / FF (lane sign-off)
+     - 254.8 / 189.1 / 151.3 ps
+     - 284.4 / 210.7 / 168.2 ps
+     - 255.1 / 189.3 / 151.5 ps
+   * - Port registers across both levels, farthest from the mean, SS / FF (flat timing)
+     - 18.7 / 17.3 ps
+     - 41.9 / 30.7 ps
+     - 18.9 / 17.4 ps
+   * - Top setup at SS (sign-off of the top)
+     - +182.6 ps
+     - +137.6 ps
+     - +182.6 ps
+   * - Flat setup SS / hold FF
+     - +55.0 / +9.7 ps
+     - +53.2 / +9.7 ps
+     - +15.3 / +9.7 ps
+   * - Lane utilization (sign-off), frozen lane 53.19%
+     - 53.19%
+     - 54.58%
+     - 54.13%
+   * - Read-grant setup slack (``make eco-read-grant``, at least 100 ps)
+     - +138.2 ps
+     - +153.1 ps
+     - +57.0 ps: a miss
+   * - Cells added, removed, resized, moved; nets rerouted (sign-off's frozen check)
+     - none
+     - 6,430, 4,219, 14,319, 25,611; 34,907
+     - 1,414, 0, 0, 0; 2,827 (the stage itself counts 1,415 nets that it routed; sign-off counts
+       every net whose wires differ from the start)
+
+The read grant's worst path in the check (layout tool's timer, SS, sign-off's parasitics) starts at
+``g_stream[3].u_stream.read_word[0]``, passes the compare group (about 400 ps, ``eco_hold_*``), the
+grant point on the spare ``spare_1_24`` (AO22x1), the pair's address choice (``eco_address_1209``,
+``eco_address_1210``) and the pair's address logic, and reaches
+``g_pair[1].u_pair.u_even.u_macro/addr_in[1]`` at 1,226.6 ps with 57.0 ps to spare. Release 1.0 kept
+the hold off this path by comparing straight from the row registers in a resynthesized lane; the
+patch must enter at the nets that the layout has, so the hold lies between the stream registers and
+the SRAM address. The late select of try 11 would take it off the address path at the cost of the
+room that did not route. The miss is listed in the README; ``make signoff`` reports it and goes on.
+
 What is not done
 ----------------
 
-- The top on the held lane (``core-eco`` with the held views), its sign-off, the flat timing across
-  both levels (port-register skew against the frozen 18.7 ps, top setup against +182.6 ps) and the
-  project checks on the held lane were not run, so release 1.1 is not recorded and ``make signoff``
-  keeps release 1.0's re-placed lane.
-- The read-grant check (at least 100 ps through the read grant's cells) was not run on the held lane.
+- The read-grant slack is +57.0 ps against the 100 ps kept for the late change (above).
 - The router still moves a few clock wire pieces (8 nets here) although the clock nets are
   ``dont_touch``.
