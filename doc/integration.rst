@@ -6,10 +6,10 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. They are from signoff-4, the clean-checkout ``make signoff``
-of release 1.0, which repeated the figures of signoff-4 for the frozen design. Where a figure comes from
+Every measured figure below names its run. They are from signoff-5, the clean-checkout ``make signoff``
+of release 1.1, which repeated the figures of signoff-4 for the frozen design. Where a figure comes from
 ``make handoff`` rather than from sign-off itself, it was measured with the hand-off's own scripts on
-the layouts, parasitics and views of that run, and the files handed off are those of signoff-4.
+the layouts, parasitics and views of that run, and the files handed off are those of signoff-5.
 Figures at the typical corner rest on the SRAMs' typical-only model and are marked as estimates.
 
 Outline and pins
@@ -34,9 +34,9 @@ the east edge, so the bus can run straight on from one core to the next. The pai
 to north in the order of ``flow/dsc_core/pixel_pins.txt``: data bits 0 to 255, then ``last``, then
 ``valid``. The pin-order check (``make core-pin-order``, and again on the final DEF in ``make handoff``)
 fails when a pair differs in height or layer, when the order does not rise, or when a port is missing
-or listed twice. On the final layout of signoff-4 all 258 pairs match.
+or listed twice. On the final layout of signoff-5 all 258 pairs match.
 
-.. list-table:: Pixel pin pairs on both edges (signoff-4, final DEF)
+.. list-table:: Pixel pin pairs on both edges (signoff-5, final DEF)
    :header-rows: 1
 
    * - Pairs
@@ -73,11 +73,11 @@ Clock insertion
 
 The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
 35,668 flops of both levels the late rising arrival of ``clk`` runs from 359.1 to 428.7 ps at SS (mean
-386.2 ps) and from 207.8 to 249.0 ps at FF (mean 226.7 ps) (flat timing, signoff-4). The mean
-insertion of ``clk_ring`` is 119.1 ps at SS (sign-off of the top, signoff-4). Use these figures rather
+386.2 ps) and from 207.8 to 249.0 ps at FF (mean 226.7 ps) (flat timing, signoff-5). The mean
+insertion of ``clk_ring`` is 119.1 ps at SS (sign-off of the top, signoff-5). Use these figures rather
 than the clock-tree arcs of the core's Liberty views, which OpenSTA does not take from the registers
 alone. For ``clk`` at SS the rising arcs are 300.4 ps early and 80.3 ps late, so the early arc even
-exceeds the late one (hand-off view session on the layouts of signoff-4).
+exceeds the late one (hand-off view session on the layouts of signoff-5).
 
 Top budgets
 -----------
@@ -105,7 +105,7 @@ in a flop and every output comes from a flop, so the budgets do not chain throug
 The leaf buffers of the pixel input registers are fed from one level higher in the tree, which clocks
 these registers earlier than the mean arrival and avoids hold buffers on every bit. Their paths from
 ``pix_in_*`` keep +444.8 ps of setup slack at SS and, with a minimum outside delay of 0 ps, +8.7 ps of
-hold slack at FF, which is the core's worst hold (sign-off of the top, signoff-4).
+hold slack at FF, which is the core's worst hold (sign-off of the top, signoff-5).
 
 Partition budgets
 -----------------
@@ -114,13 +114,13 @@ Every functional port of the lane is registered on both sides of its edge. The o
 port register and the wire to the lane pin) takes 55% of the period, 611 ps, and the inside 45%, 500
 ps, which covers a clock-to-output and the wire from a register beside the pin. The scan ports keep the
 same budget in the functional mode. In the shift mode every lane port takes 5 ns of the 10 ns period,
-and the lane's worst shift setup slack is +4,627 ps (signoff-4).
+and the lane's worst shift setup slack is +4,627 ps (signoff-5).
 
 The table gives, for each port group, the worst slack that the lane's sign-off measured on the inside
 share: input paths from the pin to the first register, output paths from the last register to the pin.
 ``make handoff`` prints the same table from the sign-off run's timing reports.
 
-.. list-table:: Lane port groups, functional mode, worst slack in ps (lane sign-off, signoff-4)
+.. list-table:: Lane port groups, functional mode, worst slack in ps (lane sign-off, signoff-5)
    :header-rows: 1
 
    * - Group
@@ -227,7 +227,7 @@ share: input paths from the pin to the first register, output paths from the las
 The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
 The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
 SS. Across both levels the port registers sit within 18.7 ps of the mean arrival at SS, against 55.6
-ps allowed (flat timing, signoff-4).
+ps allowed (flat timing, signoff-5).
 
 Clock insertion at the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ port registers of that lane less the arrival at the lane's ``clk`` pin, both tak
 and late. Below it is the insertion that the lane has, from its timing views (the spread of its
 clock-tree arcs) and from its sign-off (the mean at its registers).
 
-.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-4, OpenROAD)
+.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-5, OpenROAD)
    :header-rows: 1
 
    * - Lane
@@ -295,7 +295,7 @@ source point on every M9 strap under it. The drops below hold for that array.
 The static IR limit of 3% is shared between the levels, because their drops add. Both drops are taken
 at the power of the workload at TT with the SRAMs' typical-only model, so they are estimates.
 
-.. list-table:: Static IR drop (signoff-4)
+.. list-table:: Static IR drop (signoff-5)
    :header-rows: 1
 
    * - Level
@@ -315,7 +315,7 @@ at the power of the workload at TT with the SRAMs' typical-only model, so they a
      - 2.152%
      -
 
-The workload draws 36.2 mW in a lane and 161.4 mW in the whole core (sign-off power at TT, signoff-4,
+The workload draws 36.2 mW in a lane and 161.4 mW in the whole core (sign-off power at TT, signoff-5,
 estimate).
 
 Ring master
@@ -383,7 +383,7 @@ The SDC files are the project's constraints read against the final tree at SS an
 OpenSTA, so that every port budget refers to a register clock pin near the mean arrival and the file
 needs no sourced helper. Read on the final netlist and the sign-off SPEF at SS, they give the lane setup
 +55.0 ps and hold +29.5 ps, as its sign-off did, and the core +182.6 ps and +13.6 ps against +182.6 ps
-and +14.3 ps at its sign-off (signoff-4).
+and +14.3 ps at its sign-off (signoff-5).
 
 The views of the late change come from ``make handoff-eco`` into ``dsc_lane_eco`` and ``dsc_core_eco``,
 once ``lane-eco``, ``core-eco`` and their sign-off runs have made their inputs; until then the target
@@ -393,12 +393,15 @@ Late change
 -----------
 
 The late change (interface specification, section Read after write) is a second design,
-``dsc_core_eco`` on the lane ``dsc_lane_eco``, with the same pins and outline. The top keeps its
-netlist and placement, and its GDS is merged again on the new lane. Both passed their sign-off with the
-release bars in signoff-4, and the top's frozen check found no change of its netlist, placement, pins,
-pin order or outline. The lane's port groups keep the 611 / 500 ps split of the frozen lane.
+``dsc_core_eco`` on the lane ``dsc_lane_eco``, with the same pins and outline. Since release 1.1 the
+lane is a patch on the signed-off lane database: 1,414 cells added beside the commit unit and in pair
+0's channel, none moved, resized or removed, and the clock tree as signed off (run lane-eco-3). The
+top keeps its netlist and placement, and its GDS is merged again on the new lane. Both passed their
+sign-off with the release bars in signoff-5; the lane's frozen check found no change of its pins, pin
+order, outline, placement or clock tree, and the top's none of its netlist, placement, pins, pin order
+or outline. The lane's port groups keep the 611 / 500 ps split of the frozen lane.
 
-.. list-table:: Port groups of ``dsc_lane_eco``, functional mode, worst slack in ps (lane sign-off, signoff-4)
+.. list-table:: Port groups of ``dsc_lane_eco``, functional mode, worst slack in ps (lane sign-off, signoff-5)
    :header-rows: 1
 
    * - Group
@@ -413,100 +416,100 @@ pin order or outline. The lane's port groups keep the 611 / 500 ps split of the 
    * - ``uop_*``
      - in
      - 65
-     - +292.6
-     - +345.4
-     - +370.8
-     - +37.7
-     - +20.1
-     - +12.0
+     - +285.7
+     - +339.8
+     - +365.8
+     - +55.6
+     - +33.4
+     - +22.3
    * - ``uop_*``
      - out
      - 2
-     - +292.8
-     - +347.5
-     - +378.6
-     - +134.7
-     - +90.8
-     - +65.4
+     - +333.0
+     - +375.0
+     - +400.3
+     - +97.8
+     - +63.3
+     - +44.0
    * - ``fab_*``
      - in
      - 138
-     - +286.0
-     - +339.3
-     - +367.2
-     - +31.7
-     - +17.1
-     - +10.6
+     - +253.2
+     - +320.4
+     - +353.0
+     - +30.4
+     - +26.0
+     - +22.2
    * - ``fab_*``
      - out
      - 167
-     - +124.1
-     - +221.0
-     - +268.2
-     - +111.2
-     - +75.7
-     - +54.8
+     - +125.8
+     - +209.9
+     - +259.0
+     - +92.0
+     - +61.1
+     - +43.2
    * - ``cfg_*``
      - in
      - 40
-     - +295.2
-     - +347.6
-     - +372.6
-     - +37.0
-     - +21.0
-     - +13.5
+     - +263.9
+     - +327.4
+     - +357.3
+     - +55.6
+     - +33.4
+     - +22.4
    * - ``cfg_*``
      - out
      - 33
-     - +282.9
-     - +340.6
-     - +373.5
-     - +121.1
-     - +80.9
-     - +57.5
+     - +290.2
+     - +347.3
+     - +381.1
+     - +91.7
+     - +60.7
+     - +43.6
    * - ``rst_n``
      - in
      - 1
-     - +295.2
-     - +347.6
-     - +372.7
-     - +47.5
-     - +26.6
-     - +17.2
-   * - ``scan_in``
+     - +279.6
+     - +338.8
+     - +366.4
+     - +66.8
+     - +40.4
+     - +26.1
+   * - ``scan_*``
      - in
      - 4
-     - +301.8
-     - +349.4
-     - +374.9
-     - +27.5
-     - +15.7
-     - +11.4
-   * - ``scan_out``
+     - +273.9
+     - +329.8
+     - +360.0
+     - +48.0
+     - +30.7
+     - +22.2
+   * - ``scan_*``
      - out
      - 4
-     - +138.1
-     - +226.1
-     - +278.7
-     - +130.4
-     - +87.4
-     - +62.7
+     - +177.9
+     - +246.7
+     - +284.1
+     - +113.2
+     - +74.6
+     - +53.2
 
-The tightest group is again the fabric write data, which leaves 124.1 ps at SS.
+The tightest group is again the fabric write data, which leaves 125.8 ps at SS, 1.1 ps less than in
+the frozen lane.
 
-The ECO'd lane's clock tree is one buffer level deeper than the frozen lane's, so its mean insertion at
-the registers is 284.4 ps at SS, 210.7 ps at TT (estimate) and 168.2 ps at FF (lane sign-off,
-signoff-4), 29.6, 21.6 and 16.9 ps more than in the frozen lane. Its timing views' rising clock-tree
-arcs span 254.8 to 326.7 ps at SS, 191.0 to 238.3 ps at TT (estimate) and 152.8 to 187.5 ps at FF.
-The top's tree is that of the frozen design and leaves the lanes the same insertion as in the table
-of Clock insertion at the lanes (within 0.1 ps). The ECO'd lanes therefore clock their port registers
-later than the spine's: across both levels the port registers sit up to 41.9 ps from the mean arrival
-at SS and 30.7 ps at FF, against 55.6 ps allowed (flat timing on the ECO'd netlists, signoff-4). Over
-all 35,668 flops the late arrival of ``clk`` runs from 359.1 to 462.8 ps at SS (mean 409.5 ps) and
-from 207.8 to 268.1 ps at FF (mean 240.1 ps); the SoC's tree should balance on these figures when it
-takes the late change.
+The ECO'd lane keeps the frozen lane's clock tree, so its mean insertion at the registers is 255.1 ps at
+SS, 189.3 ps at TT (estimate) and 151.5 ps at FF (lane sign-off, signoff-5), within 0.3 ps of the
+frozen lane's, and the insertion that the top leaves for the lanes (table in Clock insertion at the
+lanes) serves it as it stands. Its timing views' rising clock-tree arcs span 227.1 to 296.7 ps at SS,
+170.9 to 216.2 ps at TT (estimate) and 135.7 to 170.0 ps at FF (hand-off view sessions, signoff-5).
+Across both levels the port registers sit up to 18.9 ps from the mean arrival at SS and 17.4 ps at FF,
+against 55.6 ps allowed and 18.7 and 17.3 ps in the frozen design (flat timing on the ECO'd
+netlists, signoff-5). Over all 35,668 flops the late arrival of ``clk`` runs from 359.1 to 432.5 ps
+at SS (mean 386.4 ps) and from 207.8 to 250.6 ps at FF (mean 226.8 ps), so the SoC's tree needs no
+change for the late change.
 
-.. list-table:: Worst slack of the late change, ps (sign-off and flat timing, signoff-4)
+.. list-table:: Worst slack of the late change, ps (sign-off and flat timing, signoff-5)
    :header-rows: 1
 
    * - Mode, corner
@@ -514,23 +517,26 @@ takes the late change.
      - ``dsc_core_eco`` setup / hold
      - flat setup / hold
    * - func, SS
-     - +53.2 / +27.5
-     - +137.6 / +14.3
-     - +53.2 / +25.8
+     - +15.3 / +30.4
+     - +182.6 / +14.3
+     - +15.3 / +19.2
    * - func, FF
-     - +268.2 / +10.6
-     - +344.8 / +8.7
-     - +327.8 / +9.7
+     - +259.0 / +12.3
+     - +350.1 / +8.7
+     - +340.8 / +9.7
    * - shift, SS
-     - +4,624.1 / +27.5
+     - +4,625.8 / +30.4
      - +4,355.5 / +14.3
-     - +4,355.5 / +25.8
+     - +4,355.5 / +19.2
    * - shift, FF
-     - +4,768.2 / +10.6
+     - +4,759.0 / +12.3
      - +4,633.7 / +8.7
      - +4,633.7 / +9.7
 
-The top's worst setup path runs from a lane's ``scan_out`` to the core's port, which the later lane
-clock shortens by 45 ps against the frozen design. The static IR drop of the ECO'd lane is 0.31% and
-that of the top on it 1.85% (VDD, at the sequencer SRAM), 2.15% together against 3%. The workload draws
-36.4 mW in a lane and 162.1 mW in the whole core (sign-off power at TT, estimate).
+The lane's worst setup paths at SS run inside the lane, from a stream's ``read_word`` register
+through the late change's compare and the grant to the stream's fill count (``filled_words``), and
+leave +15.3 ps; the read grant's path to the SRAM address keeps +57.0 ps in the project's read-grant
+check, under the 100 ps that the plan keeps for the late change (README, Open).
+The top's worst setup is that of the frozen design. The static IR drop of the ECO'd lane is 0.31% and
+that of the top on it 1.84% (VDD, at the sequencer SRAM), 2.15% together against 3%. The workload draws
+36.2 mW in a lane and 161.5 mW in the whole core (sign-off power at TT, estimate).

@@ -357,14 +357,21 @@ The outlines are frozen with the RTL:
 - top ``dsc_core``: die 397.872 x 193.32 um, core 389.664 x 189.0 um (two lanes and the 44.064 um
   spine across, two lanes and the channel up), channel 11.832 um (runs core-route-2 and signoff-2).
 
-Release 1.0
------------
+Releases
+--------
 
 Release 1.0 is commit 4c25556: the frozen design and the late change, signed off at every level with
-the release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-4). The
-late change's lane is one clock-buffer level deeper than the frozen lane, which the top's unchanged
-tree does not follow; across both levels its port registers stay within the 55.6 ps limit (41.9 ps at
-SS, run signoff-4).
+the release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-4). Its
+late change placed the lane's standard cells anew, one clock-buffer level deeper than the frozen
+lane, which the top's unchanged tree does not follow; across both levels its port registers stayed
+within the 55.6 ps limit (41.9 ps at SS, run signoff-4).
+
+Release 1.1 is commit 5c758c6: the same frozen design, and the late change as a patch on the signed-off
+lane with its placement and clock tree held (run lane-eco-3), signed off at every level with the
+release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-5). Across both
+levels its port registers sit within 18.9 ps of the mean at SS, and the top keeps +182.6 ps of setup,
+as in the frozen design. Its read-grant path keeps +57.0 ps, under the 100 ps of the section Late
+change; the README lists the miss.
 
 Open points
 -----------
