@@ -235,9 +235,24 @@ patch must enter at the nets that the layout has, so the hold lies between the s
 the SRAM address. The late select of try 11 would take it off the address path at the cost of the
 room that did not route. The miss is listed in the README; ``make signoff`` reports it and goes on.
 
+Try 13: the drain's row chosen at each address pin
+--------------------------------------------------
+
+After signoff-5, one try aimed at the read-grant miss: the same patch with the drain's row chosen ahead
+of each SRAM address pin's hold buffer (``make lane-eco HELD_BUILD=build/try_addr
+ECO_ADDRESS_PER_PIN=1``), so that the hold meets the address after the pair's address logic. The
+patch grew to 1,261 gates (57 address gates, 28 address points), proved equal to the patched
+synthesis, and routed clean (0 router and antenna violations, 1,259 cells added, none moved), but 34
+paths through new cells missed: the layout tool's setup at SS fell to -146.7 ps and the read-grant
+check to -146.7 ps at ``g_pair[0].u_pair.u_odd.u_macro/addr_in[4]``. On that path the shared choice
+gates of the pin-level address (``eco_address_1235``, ``eco_address_1236``, ``eco_address_1245``, AO22x1
+and INVx1) each take 170 to 225 ps to drive their wires across the pair to the pins, which the stage's
+repair did not size up. Not adopted; release 1.1 keeps try 12.
+
 What is not done
 ----------------
 
-- The read-grant slack is +57.0 ps against the 100 ps kept for the late change (above).
+- The read-grant slack is +57.0 ps against the 100 ps kept for the late change (above); try 13 made
+  it worse.
 - The router still moves a few clock wire pieces (8 nets here) although the clock nets are
   ``dont_touch``.
