@@ -336,7 +336,7 @@ eco-faults: $(HELD_STAMP)
 	  --group $(HELD_FAULTS)/group_changed.v --patched $(ECO_NETLIST) --patched-registers $(ECO_SYNTH)/registers.tsv \
 	  --lef $(LANE_LEFS) --liberty $(ASAP7_SS_LIBS) --prove false --work $(HELD_FAULTS)/work \
 	  --edits $(HELD_FAULTS)/edits.tsv --netlist $(HELD_FAULTS)/patched_layout.v --report $(HELD_FAULTS)/report.txt,differs from the patched commit unit)
-	awk '/^ *AND2x2_ASAP7_75t_L .eco_grant_/ && !done { sub(/AND2x2_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done = 1 } { print }' \
+	awk '/^ *AND2x[0-9]_ASAP7_75t_L .eco_grant_/ && !done { sub(/AND2x[0-9]_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done = 1 } { print }' \
 	  $(HELD_PATCH)/patched_layout.v > $(HELD_FAULTS)/grant_changed.v
 	! cmp -s $(HELD_PATCH)/patched_layout.v $(HELD_FAULTS)/grant_changed.v
 	$(call expect_failure,grant_changed,sh -c '$(subst {folder},$(HELD_FAULTS)/proof,$(subst {golden},$(ECO_NETLIST),$(subst {candidate},$(HELD_FAULTS)/grant_changed.v,$(subst {points},$(HELD_FAULTS)/points.txt,$(ECO_PROVE))))) $(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS); status=$$?; echo "proof status $$status"; exit $$status',proof status 1)

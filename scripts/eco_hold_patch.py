@@ -419,6 +419,13 @@ def main():
         if registered or inverted or (usable and not rare(value) and outer):
             chosen, master = (registered[0], "BUFx2_ASAP7_75t_L") if registered else \
                 (inverted[0], "INVx2_ASAP7_75t_L") if inverted else (usable[0], "BUFx2_ASAP7_75t_L")
+            other = "INVx2_ASAP7_75t_L" if master == "BUFx2_ASAP7_75t_L" else "BUFx2_ASAP7_75t_L"
+            if (chosen, master) not in taps and (chosen, other) in taps and registered + inverted:
+                # A register that the group reads in both polarities gets one tap, and the group
+                # inverts its output: with two taps, each drawn to the group by its wire, a weak
+                # register drove 20 um of wire twice over, and its signed-off paths into the SRAMs'
+                # write data lost up to 40 ps (95 registers, run lane-eco-4).
+                taps[(chosen, master)] = patch.output(patch.gate("INVx2_ASAP7_75t_L", {"A": taps[(chosen, other)]}, "hold"))
             if (chosen, master) not in taps:
                 taps[(chosen, master)] = patch.output(patch.gate(master, {"A": chosen}, "tap"))
             made[key] = taps[(chosen, master)]
@@ -445,8 +452,11 @@ def main():
 
     grant_of = {}
     for stream, (positive, negative) in select_nets.items():
-        released = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": hold_nets[stream]}, "grant"))
-        granted = patch.output(patch.gate("AND2x2_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
+        # The grant drives every reader of the select, 9 to 23 of them across the pair logic: an x4
+        # gate, whose x2 took some 60 ps there (run lane-eco-4), unless a spare of its function
+        # stands beside the point.
+        released = patch.output(patch.gate("INVx2_ASAP7_75t_L", {"A": hold_nets[stream]}, "grant"))
+        granted = patch.output(patch.gate("AND2x4_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
         moved = 0
         for reader in layout.loads[positive]:
             if reader[0] in rewired_cells:
@@ -461,7 +471,7 @@ def main():
                 if cell is None or any(cell.pins.get(pin) in own_cone for pin in cell.outputs()):
                     continue
                 if refused is None:
-                    refused = patch.output(patch.gate("NAND2x1_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
+                    refused = patch.output(patch.gate("NAND2x2_ASAP7_75t_L", {"A": positive, "B": released}, "grant"))
                 patch.rewires[reader] = refused
                 moved += 1
         grant_of[stream] = (granted, refused, released)
@@ -488,7 +498,7 @@ def main():
             terms = {"A1": select_nets[pair][0], "A2": hold_nets[pair],
                      "B1": select_nets[pair + 2][0], "B2": hold_nets[pair + 2]}
             lost_net = patch.output(patch.gate("AO22x1_ASAP7_75t_L", terms, "address"))
-            kept_net = patch.output(patch.gate("INVx1_ASAP7_75t_L", {"A": lost_net}, "address"))
+            kept_net = patch.output(patch.gate("INVx2_ASAP7_75t_L", {"A": lost_net}, "address"))
             lost_nets[pair] = (lost_net, kept_net)
         return lost_nets[pair]
 
@@ -534,10 +544,11 @@ def main():
             continue
         net, operation, count = chosen
         lost_net, kept_net = lost_gates(pair)
+        # The choice drives the pair's whole address logic (19 readers): x4, like the grants.
         if operation == "or":
-            record = patch.gate("OR2x2_ASAP7_75t_L", {"A": net, "B": lost_net}, "address")
+            record = patch.gate("OR2x4_ASAP7_75t_L", {"A": net, "B": lost_net}, "address")
         else:
-            record = patch.gate("AND2x2_ASAP7_75t_L", {"A": net, "B": kept_net}, "address")
+            record = patch.gate("AND2x4_ASAP7_75t_L", {"A": net, "B": kept_net}, "address")
         for reader in list(edited.loads[net]):
             if reader[0] != PORT and not reader[0].startswith("eco_"):
                 patch.rewires[reader] = patch.output(record)
@@ -908,6 +919,31 @@ def main():
         if wrong:
             raise PatchError(f"{len(wrong)} endpoints differ from the patched RTL after the late select, such as {endpoint_text(wrong[0])}")
 
+    # TAP DRIVE
+    # Every gate of the group that reads a register's value reads its one tap, up to 17 of them,
+    # and an x2 tap or inverter then took about 90 ps (run lane-eco-4): where 8 gates or more
+    # read it, it drives them at x4.
+    fanout = collections.Counter(patch.rewires.values())
+    for record in patch.cells:
+        fanout.update(net for pin, net in record["pins"].items() if pin not in record["outputs"])
+    stronger = {"INVx2_ASAP7_75t_L": "INVx4_ASAP7_75t_L", "BUFx2_ASAP7_75t_L": "BUFx4_ASAP7_75t_L"}
+    sized = 0
+    for record in patch.cells:
+        if record["group"] in ("tap", "hold") and record["master"] in stronger and fanout[record["pins"]["Y"]] >= 8:
+            record["master"] = stronger[record["master"]]
+            sized += 1
+    # The gate that gives each hold drives a wire of some 20 um to the grant and address gates
+    # (about 10 fF), which took an x1 output gate 50 ps, with a slow edge into a spare: it is
+    # taken at x2 where the library has one.
+    hold_outputs = set(hold_nets.values())
+    for record in patch.cells:
+        if record["group"] == "hold" and any(record["pins"][pin] in hold_outputs for pin in record["outputs"]):
+            master = re.sub(r"x1(_ASAP7)", r"x2\1", record["master"])
+            if master != record["master"] and master in patch.pins and master in functions:
+                record["master"] = master
+                sized += 1
+    edited = patch.edited()
+
     # PROOF
     write_netlist(edited, patched.header, args.netlist, args.top, args.skip_ports)
     names = point_names(patched_ends, patched_registers)
@@ -1005,6 +1041,7 @@ def main():
         *[f"  {line}" for line in late_points],
         f"new gates: {len(patch.cells)} ({groups['hold']} compare, {groups['tap']} taps, {groups['grant']} grant, {groups['address']} address, {groups['late']} late select), "
         f"{len(taken)} of them on spares",
+        f"taps and inverters at x4 for 8 readers or more, and hold outputs at x2: {sized}",
         "new gates by function: " + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())),
         f"layout nets read by the compare group: {reused}",
         f"commit unit centre (um): {centre[0]:.2f} {centre[1]:.2f}",
