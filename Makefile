@@ -48,11 +48,9 @@ readme-picture: core-picture lane-final
 # runs/signoff.csv; SIGNOFF_RECORD= compares them with the committed figures instead, which
 # shows that a rebuild repeats them, and SIGNOFF_RECORD=--release runs each configuration with
 # the release bars, which compare the figures with the committed record too and allow nothing
-# open. SIGNOFF_RUN_NAME names the run in the hand-off manifests. The read-grant check of the
-# ECO'd lane misses its 100 ps since release 1.1 (run lane-eco-3, README, Open); make signoff goes
-# on past that miss alone, and stops if the check fails for any other reason.
+# open. SIGNOFF_RUN_NAME names the run in the hand-off manifests.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_RUN_NAME ?= signoff-5
+SIGNOFF_RUN_NAME ?= signoff-6
 
 signoff:
 	$(MAKE) --no-print-directory lane-final
@@ -67,8 +65,7 @@ signoff:
 	$(MAKE) --no-print-directory core-flat-timing core-flat-timing-fault checks checks-scan-core checks-ir checks-faults fabric-latency core-pin-order \
 	  LANE_ABSTRACT_STAGE=6_final CHECK_LANE_NETLIST=build/dsc_lane/final/dsc_lane.v CHECK_CORE_DEF=build/dsc_core/final/dsc_core.def
 	$(MAKE) --no-print-directory eco-flat-timing eco-checks lane-read-after-write LANE_ABSTRACT_STAGE=6_final
-	$(MAKE) --no-print-directory eco-read-grant || { grep -q '^READ GRANT FAIL: .* under the 100.0 ps' $(ECO_BUILD)/checks/read_grant.log \
-	  && echo 'make signoff: the read grant of the ECO'"'"'d lane misses its 100 ps, a miss that the README lists'; }
+	$(MAKE) --no-print-directory eco-read-grant
 	$(MAKE) --no-print-directory handoff handoff-eco LANE_ABSTRACT_STAGE=6_final HANDOFF_RUN=$(SIGNOFF_RUN_NAME) HANDOFF_ECO_RUN=$(SIGNOFF_RUN_NAME)
 
 # CONTINUOUS INTEGRATION

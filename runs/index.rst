@@ -213,3 +213,13 @@ overflow, or the placer's density overflow where no routing ran.
      - 11 (top, global route)
      - 0
      - lane 7,875, ECO'd lane 8,015
+   * - :doc:`lane-eco-4`
+     - a89b11b
+     - read grant of the held-lane patch: compare group constrained by the measured arrivals, one tap
+       a register, taps and gates sized for their fan-out; lane and top to sign-off
+     - +48.1 lane, +182.6 top (sign-off), +31.8 (router)
+     - 0
+     - +10.8 lane, +8.7 top
+     - 0 (lane)
+     - 0
+     - ECO'd lane 8,070 (31,200 cells, 1,186 added)

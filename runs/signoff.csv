@@ -22,7 +22,7 @@ dsc_core_eco,exceptions,14
 dsc_core_eco,hold_slack_ns,0.00874
 dsc_core_eco,max_delays_ns,11.111
 dsc_core_eco,period_ns,1.111
-dsc_core_eco,power_mw,161.498
+dsc_core_eco,power_mw,161.493
 dsc_core_eco,setup_slack_ns,0.182616
 dsc_core_eco,synth_cells,18140
 dsc_core_eco,timed_endpoints,39056
@@ -41,15 +41,15 @@ dsc_lane,synth_cells,25839
 dsc_lane,timed_endpoints,28212
 dsc_lane,wire_length_um,323420
 dsc_lane_eco,bench_macs_per_cycle,16
-dsc_lane_eco,cell_area_um2,5206.55
+dsc_lane_eco,cell_area_um2,5197.43
 dsc_lane_eco,core_area_um2,14927.6
 dsc_lane_eco,die_area_um2,15303.2
 dsc_lane_eco,excepted_endpoints,0
 dsc_lane_eco,exceptions,2
-dsc_lane_eco,hold_slack_ns,0.012282
+dsc_lane_eco,hold_slack_ns,0.010765
 dsc_lane_eco,period_ns,1.111
-dsc_lane_eco,power_mw,36.2195
-dsc_lane_eco,setup_slack_ns,0.015296
+dsc_lane_eco,power_mw,36.2183
+dsc_lane_eco,setup_slack_ns,0.048102
 dsc_lane_eco,synth_cells,27378
 dsc_lane_eco,timed_endpoints,28212
-dsc_lane_eco,wire_length_um,336599
+dsc_lane_eco,wire_length_um,335040
