@@ -176,3 +176,51 @@ The project's checks on the new lane, in the working build:
   made too early.
 - ``make eco-faults``: a changed compare group stops the patch script, and a grant gate turned into
   an OR fails the proof, as they must.
+
+Across both levels (working build)
+----------------------------------
+
+``make eco-flat-timing`` on the two sign-off runs above, against lane-eco-3 (run signoff-5) and the
+frozen design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design
+     - lane-eco-3 (signoff-5)
+     - this run
+   * - Flat setup SS / hold FF
+     - +55.0 / +9.7 ps
+     - +15.3 / +9.7 ps
+     - +48.1 / +9.7 ps
+   * - Port registers across both levels, farthest from the mean, SS / FF
+     - 18.7 / 17.3 ps
+     - 18.9 / 17.4 ps
+     - 19.0 / 17.4 ps
+   * - Mean clock insertion at the lane's registers, SS / TT / FF (lane sign-off)
+     - 254.8 / 189.1 / 151.3 ps
+     - 255.1 / 189.3 / 151.5 ps
+     - 255.1 / 189.4 / 151.5 ps
+   * - Top setup SS / hold FF (sign-off of the top)
+     - +182.6 / +8.7 ps
+     - +182.6 / +8.7 ps
+     - +182.6 / +8.7 ps
+   * - Lane utilization (sign-off)
+     - 53.19%
+     - 54.13%
+     - 54.06%
+   * - Cells added, removed, resized, moved; nets whose wires differ (sign-off's frozen check)
+     - none
+     - 1,414, 0, 0, 0; 2,827
+     - 1,186, 0, 0, 0; 2,207
+   * - Read grant (``make eco-read-grant``, sign-off's parasitics)
+     - +138.2 ps
+     - +57.0 ps, a miss
+     - +108.0 ps
+   * - Lane setup SS (sign-off)
+     - +55.0 ps
+     - +15.3 ps
+     - +48.1 ps
+
+The release run of these sources is run signoff-6.
