@@ -223,3 +223,13 @@ overflow, or the placer's density overflow where no routing ran.
      - 0 (lane)
      - 0
      - ECO'd lane 8,070 (31,200 cells, 1,186 added)
+   * - :doc:`signoff-6`
+     - c9b8963
+     - release 1.1: make signoff from a clean checkout with the release bars, every level, flat timing,
+       every check, hand-off; the late change as the held-lane patch of lane-eco-4, read grant +108.0
+     - +55.0 lane, +182.6 top, +55.0 flat; ECO'd +48.1, +182.6, +48.1
+     - 0
+     - +10.8 lane, +8.7 top, +9.7 flat; ECO'd +10.8, +8.7, +9.7
+     - 11 (top, global route)
+     - 0
+     - lane 7,875, ECO'd lane 8,070
