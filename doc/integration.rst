@@ -6,10 +6,12 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. They are from signoff-5, the clean-checkout ``make signoff``
-of release 1.1, which repeated the figures of signoff-4 for the frozen design. Where a figure comes from
-``make handoff`` rather than from sign-off itself, it was measured with the hand-off's own scripts on
-the layouts, parasitics and views of that run, and the files handed off are those of signoff-5.
+Every measured figure below names its run. The frozen design's are from signoff-5, the clean-checkout
+``make signoff`` of release 1.1's first cut, which repeated the figures of signoff-4; signoff-6, the
+clean-checkout ``make signoff`` of release 1.1, rebuilt the frozen design with the same figures and
+gave those of the late change. Where a figure comes from ``make handoff`` rather than from sign-off
+itself, it was measured with the hand-off's own scripts on the layouts, parasitics and views of that
+run, and the files handed off are those of signoff-6.
 Figures at the typical corner rest on the SRAMs' typical-only model and are marked as estimates.
 
 Outline and pins
@@ -394,14 +396,15 @@ Late change
 
 The late change (interface specification, section Read after write) is a second design,
 ``dsc_core_eco`` on the lane ``dsc_lane_eco``, with the same pins and outline. Since release 1.1 the
-lane is a patch on the signed-off lane database: 1,414 cells added beside the commit unit and in pair
-0's channel, none moved, resized or removed, and the clock tree as signed off (run lane-eco-3). The
+lane is a patch on the signed-off lane database: 1,186 cells added beside the commit unit and in pair
+0's channel, none moved, resized or removed, and the clock tree as signed off (runs lane-eco-3 and
+lane-eco-4). The
 top keeps its netlist and placement, and its GDS is merged again on the new lane. Both passed their
-sign-off with the release bars in signoff-5; the lane's frozen check found no change of its pins, pin
+sign-off with the release bars in signoff-6; the lane's frozen check found no change of its pins, pin
 order, outline, placement or clock tree, and the top's none of its netlist, placement, pins, pin order
 or outline. The lane's port groups keep the 611 / 500 ps split of the frozen lane.
 
-.. list-table:: Port groups of ``dsc_lane_eco``, functional mode, worst slack in ps (lane sign-off, signoff-5)
+.. list-table:: Port groups of ``dsc_lane_eco``, functional mode, worst slack in ps (lane sign-off, signoff-6)
    :header-rows: 1
 
    * - Group
@@ -416,100 +419,100 @@ or outline. The lane's port groups keep the 611 / 500 ps split of the frozen lan
    * - ``uop_*``
      - in
      - 65
-     - +285.7
-     - +339.8
-     - +365.8
-     - +55.6
-     - +33.4
-     - +22.3
+     - +285.3
+     - +339.2
+     - +365.9
+     - +55.5
+     - +32.9
+     - +22.5
    * - ``uop_*``
      - out
      - 2
-     - +333.0
-     - +375.0
-     - +400.3
-     - +97.8
-     - +63.3
-     - +44.0
+     - +339.8
+     - +382.0
+     - +406.6
+     - +86.5
+     - +56.4
+     - +38.9
    * - ``fab_*``
      - in
      - 138
-     - +253.2
-     - +320.4
-     - +353.0
-     - +30.4
-     - +26.0
-     - +22.2
+     - +253.0
+     - +319.9
+     - +353.1
+     - +28.7
+     - +24.4
+     - +21.4
    * - ``fab_*``
      - out
      - 167
-     - +125.8
-     - +209.9
-     - +259.0
-     - +92.0
-     - +61.1
-     - +43.2
+     - +127.4
+     - +211.6
+     - +257.1
+     - +82.8
+     - +55.7
+     - +39.0
    * - ``cfg_*``
      - in
      - 40
-     - +263.9
-     - +327.4
-     - +357.3
-     - +55.6
-     - +33.4
-     - +22.4
+     - +263.8
+     - +326.9
+     - +357.5
+     - +55.5
+     - +33.0
+     - +22.6
    * - ``cfg_*``
      - out
      - 33
-     - +290.2
-     - +347.3
-     - +381.1
-     - +91.7
-     - +60.7
-     - +43.6
+     - +290.3
+     - +347.7
+     - +380.9
+     - +84.2
+     - +56.5
+     - +39.9
    * - ``rst_n``
      - in
      - 1
-     - +279.6
-     - +338.8
-     - +366.4
-     - +66.8
-     - +40.4
-     - +26.1
+     - +279.4
+     - +338.3
+     - +366.6
+     - +66.7
+     - +39.9
+     - +26.3
    * - ``scan_*``
      - in
      - 4
-     - +273.9
-     - +329.8
-     - +360.0
-     - +48.0
-     - +30.7
-     - +22.2
+     - +277.2
+     - +331.4
+     - +360.9
+     - +47.9
+     - +29.9
+     - +20.5
    * - ``scan_*``
      - out
      - 4
-     - +177.9
-     - +246.7
-     - +284.1
-     - +113.2
-     - +74.6
-     - +53.2
+     - +178.1
+     - +247.2
+     - +284.0
+     - +113.3
+     - +75.0
+     - +53.0
 
-The tightest group is again the fabric write data, which leaves 125.8 ps at SS, 1.1 ps less than in
+The tightest group is again the fabric write data, which leaves 127.4 ps at SS, 0.5 ps more than in
 the frozen lane.
 
 The ECO'd lane keeps the frozen lane's clock tree, so its mean insertion at the registers is 255.1 ps at
-SS, 189.3 ps at TT (estimate) and 151.5 ps at FF (lane sign-off, signoff-5), within 0.3 ps of the
+SS, 189.4 ps at TT (estimate) and 151.5 ps at FF (lane sign-off, signoff-6), within 0.3 ps of the
 frozen lane's, and the insertion that the top leaves for the lanes (table in Clock insertion at the
-lanes) serves it as it stands. Its timing views' rising clock-tree arcs span 227.1 to 296.7 ps at SS,
-170.9 to 216.2 ps at TT (estimate) and 135.7 to 170.0 ps at FF (hand-off view sessions, signoff-5).
-Across both levels the port registers sit up to 18.9 ps from the mean arrival at SS and 17.4 ps at FF,
+lanes) serves it as it stands. Its timing views' rising clock-tree arcs span 227.1 to 296.3 ps at SS,
+170.9 to 216.0 ps at TT (estimate) and 135.7 to 169.9 ps at FF (hand-off view sessions, signoff-6).
+Across both levels the port registers sit up to 19.0 ps from the mean arrival at SS and 17.4 ps at FF,
 against 55.6 ps allowed and 18.7 and 17.3 ps in the frozen design (flat timing on the ECO'd
-netlists, signoff-5). Over all 35,668 flops the late arrival of ``clk`` runs from 359.1 to 432.5 ps
-at SS (mean 386.4 ps) and from 207.8 to 250.6 ps at FF (mean 226.8 ps), so the SoC's tree needs no
+netlists, signoff-6). Over all 35,668 flops the late arrival of ``clk`` runs from 359.1 to 432.0 ps
+at SS (mean 386.5 ps) and from 207.8 to 250.4 ps at FF (mean 226.9 ps), so the SoC's tree needs no
 change for the late change.
 
-.. list-table:: Worst slack of the late change, ps (sign-off and flat timing, signoff-5)
+.. list-table:: Worst slack of the late change, ps (sign-off and flat timing, signoff-6)
    :header-rows: 1
 
    * - Mode, corner
@@ -517,26 +520,27 @@ change for the late change.
      - ``dsc_core_eco`` setup / hold
      - flat setup / hold
    * - func, SS
-     - +15.3 / +30.4
+     - +48.1 / +28.7
      - +182.6 / +14.3
-     - +15.3 / +19.2
+     - +48.1 / +18.9
    * - func, FF
-     - +259.0 / +12.3
+     - +257.1 / +10.8
      - +350.1 / +8.7
-     - +340.8 / +9.7
+     - +340.6 / +9.7
    * - shift, SS
-     - +4,625.8 / +30.4
+     - +4,627.4 / +28.7
      - +4,355.5 / +14.3
-     - +4,355.5 / +19.2
+     - +4,355.5 / +18.9
    * - shift, FF
-     - +4,759.0 / +12.3
+     - +4,757.1 / +10.8
      - +4,633.7 / +8.7
      - +4,633.7 / +9.7
 
 The lane's worst setup paths at SS run inside the lane, from a stream's ``read_word`` register
 through the late change's compare and the grant to the stream's fill count (``filled_words``), and
-leave +15.3 ps; the read grant's path to the SRAM address keeps +57.0 ps in the project's read-grant
-check, under the 100 ps that the plan keeps for the late change (README, Open).
+leave +48.1 ps; the read grant's paths to the SRAM pins keep +108.0 ps in the project's read-grant
+check (worst at the chip enable of pair 1's even SRAM), over the 100 ps that the plan keeps for the
+late change.
 The top's worst setup is that of the frozen design. The static IR drop of the ECO'd lane is 0.31% and
 that of the top on it 1.84% (VDD, at the sequencer SRAM), 2.15% together against 3%. The workload draws
 36.2 mW in a lane and 161.5 mW in the whole core (sign-off power at TT, estimate).

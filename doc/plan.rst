@@ -366,12 +366,12 @@ late change placed the lane's standard cells anew, one clock-buffer level deeper
 lane, which the top's unchanged tree does not follow; across both levels its port registers stayed
 within the 55.6 ps limit (41.9 ps at SS, run signoff-4).
 
-Release 1.1 is commit 5c758c6: the same frozen design, and the late change as a patch on the signed-off
-lane with its placement and clock tree held (run lane-eco-3), signed off at every level with the
-release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-5). Across both
-levels its port registers sit within 18.9 ps of the mean at SS, and the top keeps +182.6 ps of setup,
-as in the frozen design. Its read-grant path keeps +57.0 ps, under the 100 ps of the section Late
-change; the README lists the miss.
+Release 1.1 is commit c9b8963: the same frozen design, and the late change as a patch on the signed-off
+lane with its placement and clock tree held (runs lane-eco-3 and lane-eco-4), signed off at every level
+with the release bars from one ``make signoff`` on a clean checkout of that commit (run signoff-6).
+Across both levels its port registers sit within 19.0 ps of the mean at SS, and the top keeps +182.6 ps
+of setup, as in the frozen design. Its read-grant path keeps +108.0 ps, over the 100 ps of the section
+Late change. A first cut, commit 5c758c6 (run signoff-5), kept only +57.0 ps there.
 
 Open points
 -----------
