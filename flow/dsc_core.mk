@@ -141,7 +141,7 @@ CORE_CLOCK_SKEW ?= 30
 CORE_TREE_FLOW = $(CORE_FLOW) CTS_ARGS='$(call pnr_cts_args,$(CORE_CLOCK_BUFFERS),$(CORE_CLOCK_SKEW))'
 
 CORE_KEY_CTS := $(call stage_key,$(CORE_KEY_PLACE),flow/scripts/core_pre_cts.tcl flow/scripts/core_post_cts.tcl \
-  flow/scripts/core_scan_stitch.tcl,$(CORE_CLOCK_BUFFERS) \
+  flow/scripts/core_port_clock.tcl flow/scripts/core_scan_stitch.tcl,$(CORE_CLOCK_BUFFERS) \
   $(CORE_CLOCK_SKEW) $(call pnr_cts_args,,))
 CORE_STAMP_CTS = $(CORE_STAMPS)/cts.$(CORE_KEY_CTS)
 
@@ -153,15 +153,25 @@ $(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
 	touch $@
 
 # ROUTING
-# Global route with repair, detailed route with antenna repair, then fill cells in every row.
-CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl,)
+# Global route with repair, detailed route with antenna repair, a hold ECO on the routed top, then fill cells
+# in every row. The global-route estimate of the clock wires reads the leaves 10 to 20 ps later than the
+# extracted top, so hold repair at global route takes only misses beyond CORE_ROUTE_HOLD_MARGIN, and the
+# ECO mends the rest on extracted parasitics (run core-route-4).
+CORE_ROUTE_HOLD_MARGIN ?= -5
+CORE_ECO_HOLD_MARGIN ?= 6
+CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl $(TOOLS_DIR)/route_hold_eco.tcl,$(CORE_ROUTE_HOLD_MARGIN) \
+  $(CORE_ECO_HOLD_MARGIN))
 CORE_STAMP_ROUTE = $(CORE_STAMPS)/route.$(CORE_KEY_ROUTE)
 
 core-route: $(CORE_STAMP_ROUTE)
 
 $(CORE_STAMP_ROUTE): | $(CORE_STAMP_CTS)
 	$(call core_stage_begin,route)
-	$(CORE_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CORE_FLOW) HOLD_SLACK_MARGIN=$(CORE_ROUTE_HOLD_MARGIN) do-5_1_grt do-5_2_route
+	CORE_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOOLS_DIR)/route_hold_eco.tcl \
+	  > $(CORE_LOGS)/5_2_hold_eco.log 2>&1 || { tail -20 $(CORE_LOGS)/5_2_hold_eco.log; exit 1; }
+	grep -E '^worst slack|RCX-0911' $(CORE_LOGS)/5_2_hold_eco.log
+	$(CORE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # FINAL TOP
@@ -309,3 +319,4 @@ core-early: $(CORE_STAMP_SYNTH)
 
 core-clean:
 	rm -rf $(CORE_STAMPS) $(CORE_SYNTH) $(CORE_WORK) $(CORE_PLACED) $(CORE_PICTURES) $(CORE_BUILD)/early
+

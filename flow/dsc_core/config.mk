@@ -44,6 +44,9 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement keeps none of its own repairs; placement repair and the later stages add what the
+# limits and paths need (run core-route-4).
+export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -54,9 +57,12 @@ export CORE_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(CORE_SCRIPTS)/core_pre_cts.tcl
 export POST_CTS_TCL = $(CORE_SCRIPTS)/core_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CORE_INPUT_AHEAD ?= 36
+export CORE_INPUT_AHEAD_MOST ?= 46
 
-# Hold is repaired to 10 ps, as in the lane, because flat timing reads hold a few picoseconds worse.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 5 ps after the tree. The placement estimate reads the deep leaves later than the
+# extracted top, and the routed ECO closes what is left.
+export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(CORE_SCRIPTS)/core_global_route.tcl

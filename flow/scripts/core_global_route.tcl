@@ -5,3 +5,7 @@
 # global routes, while detailed routing left the layers 86% free (run core-route-3).
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# LAYOUT TOOL SETTINGS
+# The hold repair of this stage follows the same settings as the tree's.
+source $::env(LAYOUT_TOOL_SETTINGS)

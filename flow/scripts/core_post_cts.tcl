@@ -59,49 +59,27 @@ utl::info FLW 223 "[$store getName] clocked from [$parent getName], beside [$lea
 global_connect
 detailed_placement
 
+# PORT INPUT REGISTERS
+source $::env(CORE_SCRIPTS)/core_port_clock.tcl
+
 # SCAN CHAINS
 # The chains are stitched again by leaf clock net, so that neighbours share a leaf. Stitched before the
 # tree, by place alone, 3,541 scan inputs needed 4,526 hold buffers for shift (run core-route-3).
 source $::env(CORE_SCRIPTS)/core_scan_stitch.tcl
 
-# PIXEL INPUT STAGE CLOCK
-# The pixel input registers at the channel's west mouth sit at the far end of the tree and were clocked
-# well after the mean arrival that the port delays count from, so every bit took about six hold buffers.
-# Their leaf buffers are fed from one level higher in the tree, which clocks them earlier. The stage's
-# own outputs cross the channel to the spine stage with ample hold slack.
-set hoisted 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set leaf_net [[$inst findITerm Y] getNet]
-  set sinks [$leaf_net getITerms]
-  set pixel 0
-  set other 0
-  foreach iterm $sinks {
-    if {![$iterm isInputSignal]} continue
-    if {[string match u_pix_west.* [[$iterm getInst] getName]]} {
-      incr pixel
-    } else {
-      incr other
-    }
-  }
-  if {$pixel == 0 || $other > 0} continue
-  set parent_net [[$inst findITerm A] getNet]
-  set parent [[$parent_net getFirstOutput] getInst]
-  if {![string match clkbuf_* [$parent getName]]} continue
-  set grandparent_net [[$parent findITerm A] getNet]
-  [$inst findITerm A] connect $grandparent_net
-  incr hoisted
-}
-utl::info FLW 224 "Fed $hoisted pixel input leaf buffers one level higher in the tree"
-global_connect
-detailed_placement
-
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the constraints are read again before timing repair.
+source $::env(LAYOUT_TOOL_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD DELAY CELLS
+# The platform bars the weak xp67 cells, and with them the library's delay cells. Hold repair alone may
+# use those, which give the delay of two or three small buffers in less area.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
