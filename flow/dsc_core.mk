@@ -155,9 +155,9 @@ $(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
 # ROUTING
 # Global route with repair, detailed route with antenna repair, a hold ECO on the routed top, then fill cells
 # in every row. The global-route estimate of the clock wires reads the leaves 10 to 20 ps later than the
-# extracted top, so hold repair at global route takes only misses beyond CORE_ROUTE_HOLD_MARGIN, and the
-# ECO mends the rest on extracted parasitics (run core-route-4).
-CORE_ROUTE_HOLD_MARGIN ?= -5
+# extracted top, so hold repair at global route takes only gross misses, and the ECO mends the rest on
+# extracted parasitics (run core-route-4).
+CORE_ROUTE_HOLD_MARGIN ?= -30
 CORE_ECO_HOLD_MARGIN ?= 6
 CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl $(TOOLS_DIR)/route_hold_eco.tcl,$(CORE_ROUTE_HOLD_MARGIN) \
   $(CORE_ECO_HOLD_MARGIN))
@@ -319,4 +319,3 @@ core-early: $(CORE_STAMP_SYNTH)
 
 core-clean:
 	rm -rf $(CORE_STAMPS) $(CORE_SYNTH) $(CORE_WORK) $(CORE_PLACED) $(CORE_PICTURES) $(CORE_BUILD)/early
-

@@ -223,3 +223,26 @@ foreach stage {u_pix_west u_pix_spine u_pix_east} {
   }
   fence $stage $llx $row_lo [expr {$llx + $length}] $row_hi $members
 }
+
+# CHANNEL BLOCKAGES
+# Between the pixel fences the channel carries the pixel bus across the lane rows. Spine logic that the
+# placer spread into it crowded the bus where the channel opens into the spine, so the channel outside the
+# fences and the spine takes no logic in global placement. Repair and legalization may still use it.
+set spine_west -1e9
+set spine_east 1e9
+foreach lane $lanes {
+  set box [$lane getBBox]
+  if {[microns [$box xMin]] < $spine_center} {
+    set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
+  } else {
+    set spine_east [expr {min($spine_east, [microns [$box xMin]])}]
+  }
+}
+set west_fence [lindex [[$block findRegion u_pix_west] getBoundaries] 0]
+set east_fence [lindex [[$block findRegion u_pix_east] getBoundaries] 0]
+foreach {llx urx} [list [microns [$west_fence xMax]] $spine_west $spine_east [microns [$east_fence xMin]]] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $llx] [ord::microns_to_dbu $row_lo] \
+    [ord::microns_to_dbu $urx] [ord::microns_to_dbu $row_hi]]
+  $blockage setSoft
+  puts [format "Channel blockage %.1f to %.1f um" $llx $urx]
+}

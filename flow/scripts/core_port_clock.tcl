@@ -1,10 +1,13 @@
 # PORT INPUT REGISTERS AHEAD OF THE MEAN
 # Hold at a port input counts from the early arrival of the reference register to the late arrival of the
-# capturing one. The input registers are therefore clocked ahead of the mean by up to CORE_INPUT_AHEAD ps
-# at SS, and never further than CORE_INPUT_AHEAD_MOST; the plan's clocking section derives both. The
+# capturing one. The input registers are therefore clocked ahead of the mean, by up to CORE_INPUT_AHEAD ps
+# at SS and never further than CORE_INPUT_AHEAD_MOST; the plan's clocking section derives both. The
 # registers of one leaf net move together to a new leaf buffer on an earlier tap of their own branch.
 set block [ord::get_db_block]
 set ahead $::env(CORE_INPUT_AHEAD)
+set limit $::env(CORE_INPUT_AHEAD_MOST)
+set margin $::env(HOLD_SLACK_MARGIN)
+set keep $::env(CORE_INPUT_SETUP_KEEP)
 
 proc mid_arrival {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
@@ -14,23 +17,23 @@ proc mid_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc port_register_means {} {
-  set found [::clock_arrival::sinks clk]
+proc register_means {} {
   set means {}
-  dict for {corner pins} $found { dict set means $corner [::clock_arrival::mean $pins] }
+  dict for {corner pins} [::clock_arrival::sinks clk] { dict set means $corner [::clock_arrival::mean $pins] }
   return $means
 }
 
-# MEAN ARRIVAL
-set ::clock_tree_built 1
-read_sdc $::env(CORE_SDC_FILE)
-estimate_parasitics -placement
-set means [port_register_means]
-set clocked {}
-dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
-  dict set clocked [[$block findInst [get_full_name [$pin instance]]] getName] 1
+# Offsets {early late} of registers from the mean at a scene
+proc offsets {names scene means} {
+  set early inf
+  set late -inf
+  foreach name $names {
+    set offset [expr {[mid_arrival [get_pins "$name/CLK"] $scene] - [dict get $means $scene]}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+  }
+  return [list $early $late]
 }
-set target [expr {[dict get $means slow] - $ahead}]
 
 # Taps are the outputs of the tree's own buffers up to the clock port. A clock gate's output is no tap,
 # because the gate's weak drive would then carry the new branch.
@@ -50,16 +53,57 @@ proc tap_chain {net} {
   return $chain
 }
 
-# Worst hold slack at FF of the paths that start at the registers
+# Worst hold slack at FF of the functional paths that start at the registers. The scan hops are
+# stitched again after this step, so paths into scan inputs are left out.
 proc hold_from {names} {
   with_output_to_variable text {
-    report_checks -path_delay min -scenes fast -from [lmap name $names { get_pins "$name/CLK" }] -format end -digits 2
+    report_checks -path_delay min -scenes fast -from [lmap name $names { get_pins "$name/CLK" }] \
+      -group_path_count 200 -endpoint_path_count 1 -format end -digits 2
+  }
+  set worst inf
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> endpoint value] && ![string match */SI $endpoint]} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+# Worst setup slack at SS of the paths into the registers
+proc setup_into {names} {
+  set pins [get_pins -quiet [lmap name $names { string cat $name /D }]]
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes slow -to $pins -group_path_count 200 -endpoint_path_count 1 -format end -digits 2
   }
   set worst inf
   foreach line [split $text \n] {
     if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} { set worst [expr {min($worst, $value)}] }
   }
   return $worst
+}
+
+proc nearest_tap {chain stage target} {
+  set choice 0
+  set best inf
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    set error [expr {abs([lindex $chain $index 1] + $stage - $target)}]
+    if {$error < $best} {
+      set best $error
+      set choice $index
+    }
+  }
+  return $choice
+}
+
+# MEAN ARRIVAL
+set ::clock_tree_built 1
+read_sdc $::env(CORE_SDC_FILE)
+estimate_parasitics -placement
+set means [register_means]
+set ratio [expr {[dict get $means fast] / [dict get $means slow]}]
+set clocked {}
+dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+  dict set clocked [[$block findInst [get_full_name [$pin instance]]] getName] 1
 }
 
 # INTERFACE INPUTS
@@ -70,7 +114,7 @@ foreach port [get_ports -filter "direction == input"] {
   lappend inputs $port
 }
 
-# INPUT REGISTERS BY LEAF NET
+# INPUT REGISTERS
 set pending [lmap port $inputs { [$block findBTerm [get_full_name $port]] getNet }]
 set seen {}
 set reached {}
@@ -93,73 +137,79 @@ while {[llength $pending]} {
     }
   }
 }
+
+# A register that drives a lane pin, directly or through one buffer or inverter, is a lane port register
+# of the flat design and stays at the mean.
+proc drives_lane {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} { return 1 }
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        foreach far [[[$load findITerm Y] getNet] getITerms] {
+          if {[$far isInputSignal] && [[[$far getInst] getMaster] isBlock]} { return 1 }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set groups {}
-set count 0
+set gated 0
+set lane_facing 0
 dict for {name inst} $reached {
   if {![dict exists $clocked $name]} continue
+  if {[drives_lane $inst]} {
+    incr lane_facing
+    continue
+  }
   set leaf [[$inst findITerm CLK] getNet]
   set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    incr gated
+    continue
+  }
   dict lappend groups [$leaf getName] $name
-  incr count
 }
-utl::info FLW 232 "[llength $inputs] interface inputs reach $count registers on [dict size $groups] leaf nets; target arrival [format %.1f $target] ps at SS, mean [format %.1f [dict get $means slow]]"
+utl::info FLW 232 "[llength $inputs] interface inputs reach [dict size $reached] registers; [dict size $groups] leaf nets\
+  take part, $lane_facing lane port registers and $gated registers on a clock gate's own output stay"
 
-set ratio [expr {[dict get $means fast] / [dict get $means slow]}]
-set shifts {}
-set inputs_of {}
-set gates {}
-set kept 0
+# NEW LEAF BUFFERS
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set limit $::env(CORE_INPUT_AHEAD_MOST)
-set made 0
 set plans {}
+set kept 0
+set made 0
 dict for {key names} $groups {
   set leaf [$block findNet $key]
   set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set chain [tap_chain [[$leaf_buffer findITerm A] getNet]]
+  # Clocking a group earlier costs the paths that start at it as much hold at FF, and those that end at it
+  # as much setup at SS. It moves while the first keep twice the hold margin and the second CORE_INPUT_SETUP_KEEP.
+  set down [hold_from $names]
+  set into [setup_into $names]
+  set shift [expr {min($ahead, ($into - $keep)) * $ratio}]
+  set shift [expr {min($shift, $down - 2.0 * $margin)}]
+  if {$shift < 5.0 || ![llength $chain]} {
+    utl::info FLW 236 [format "%d input registers on %s stay: paths from them hold by %.1f ps at FF, paths into them have %.1f ps at SS" \
+      [llength $names] $key $down $into]
+    incr kept [llength $names]
+    continue
+  }
   set total 0.0
   set xs 0
   set ys 0
   foreach name $names {
-    set inst [$block findInst $name]
-    set total [expr {$total + [mid_arrival [get_pins "[$inst getName]/CLK"] slow]}]
-    lassign [$inst getLocation] x y
+    set total [expr {$total + [mid_arrival [get_pins "$name/CLK"] slow]}]
+    lassign [[$block findInst $name] getLocation] x y
     incr xs $x
     incr ys $y
   }
-  set now [expr {$total / [llength $names]}]
-  # Clocking a group earlier costs the paths that start at it as much hold, so it moves only as far as
-  # the worst of them allows at FF.
-  set down [hold_from $names]
-  set allowed [expr {($down - $::env(HOLD_SLACK_MARGIN)) / $ratio}]
-  set shift [expr {min($ahead, $allowed)}]
-  if {$shift < 8.0} {
-    utl::info FLW 236 "[llength $names] input registers on $key stay: paths from them hold by [format %.1f $down] ps at FF"
-    incr kept [llength $names]
-    continue
-  }
-  set group_target [expr {[dict get $means slow] - $shift}]
-  set chain [tap_chain [[$leaf_buffer findITerm A] getNet]]
-  if {![llength $chain]} {
-    set net [[$leaf_buffer findITerm A] getNet]
-    while {[string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
-      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    }
-    dict set gates [[[$net getFirstOutput] getInst] getName] 1
-    continue
-  }
-  # The new leaf stage takes about the old one's delay.
-  set stage [expr {$now - [lindex $chain 0 1]}]
-  set choice 0
-  set best inf
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    set error [expr {abs([lindex $chain $index 1] + $stage - $group_target)}]
-    if {$error < $best} {
-      set best $error
-      set choice $index
-    }
-  }
   set size [llength $names]
+  set stage [expr {$total / $size - [lindex $chain 0 1]}]
+  set choice [nearest_tap $chain $stage [expr {[dict get $means slow] - $shift / $ratio}]]
   set master [lindex $buffers [expr {$size <= 6 ? 0 : ($size <= 16 ? 1 : 2)}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_ahead_$made"]
   set new_net [odb::dbNet_create $block "clknet_ahead_$made"]
@@ -184,90 +234,37 @@ dict for {key names} $groups {
     odb::dbInst_destroy $leaf_buffer
     odb::dbNet_destroy $leaf
   }
-  dict set plans $made [list $buffer $chain $choice $names]
-  dict set shifts $made $shift
+  dict set plans $made [dict create buffer $buffer chain $chain choice $choice names $names shift $shift \
+    delays {} visited [list "$choice 0"] settled 0]
   incr made
 }
-# GATED INPUT REGISTERS
-# A clock gate whose registers all take interface inputs moves as a whole, by its own clock pin.
-dict for {gate_name unused} $gates {
-  set gate [$block findInst $gate_name]
-  set below {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match clkbuf_* [$inst getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[[$inst getMaster] isSequential]} {
-        lappend below [$inst getName]
-      }
-    }
-  }
-  set others [lmap name $below { expr {[dict exists $reached $name] ? [continue] : $name} }]
-  if {[llength $others]} {
-    utl::info FLW 235 "$gate_name stays: [llength $others] of its [llength $below] registers take no interface input"
-    incr kept [llength $below]
-    continue
-  }
-  set total 0.0
-  foreach name $below { set total [expr {$total + [mid_arrival [get_pins "$name/CLK"] slow]}] }
-  set now [expr {$total / [llength $below]}]
-  set shift [expr {min($ahead, ([hold_from $below] - $::env(HOLD_SLACK_MARGIN)) / $ratio)}]
-  set chain [tap_chain [[$gate findITerm CLK] getNet]]
-  if {$shift < 8.0 || [llength $chain] < 2} {
-    utl::info FLW 235 "$gate_name stays: paths from its registers allow [format %.1f $shift] ps"
-    incr kept [llength $below]
-    continue
-  }
-  set stage [expr {$now - [lindex $chain 0 1]}]
-  set group_target [expr {[dict get $means slow] - $shift}]
-  set choice 0
-  set best inf
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    set error [expr {abs([lindex $chain $index 1] + $stage - $group_target)}]
-    if {$error < $best} {
-      set best $error
-      set choice $index
-    }
-  }
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $chain $choice 0]
-  dict set plans $made [list $gate $chain $choice $below]
-  dict set shifts $made $shift
-  dict set inputs_of $made CLK
-  utl::info FLW 237 "$gate_name and its [llength $below] input registers moved [expr {$choice}] taps up"
-  incr made
-}
-
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # TUNING
-# A group further ahead than allowed gets a delay buffer above its leaf buffer (after three, the next tap
-# down), and one that stayed near the mean loses one (with none, it takes the next tap up).
+# Each group is tuned on its FF arrival, which sets its hold, and held to the limit at SS. A group further
+# ahead than either allows gets a delay buffer above its leaf buffer (after three, the next tap down) and
+# is settled; one that stayed near the mean loses a delay buffer or takes the next tap up, into a state
+# that it has not had before.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc set_delays {id count} {
-  upvar plans plans block block delay_master delay_master inputs_of inputs_of
-  lassign [dict get $plans $id] buffer chain choice names delays
-  foreach inst $delays {
+proc set_state {id choice count} {
+  upvar plans plans block block delay_master delay_master
+  set plan [dict get $plans $id]
+  set buffer [dict get $plan buffer]
+  foreach inst [dict get $plan delays] {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  set input [$buffer findITerm [expr {[dict exists $inputs_of $id] ? [dict get $inputs_of $id] : "A"}]]
+  set input [$buffer findITerm A]
   $input disconnect
-  set from [lindex $chain $choice 0]
+  set from [lindex [dict get $plan chain] $choice 0]
   set delays {}
   lassign [$buffer getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $delay_master "[$buffer getName]_delay_$index"]
-    set net [odb::dbNet_create $block "[$buffer getName]_delay_$index"]
+    set net [odb::dbNet_create $block "[string map {clkbuf_ clknet_} [$buffer getName]]_delay_$index"]
     $net setSigType CLOCK
     [$inst findITerm A] connect $from
     [$inst findITerm Y] connect $net
@@ -280,57 +277,58 @@ proc set_delays {id count} {
     set from $net
   }
   $input connect $from
-  dict set plans $id [list $buffer $chain $choice $names $delays]
+  dict set plan choice $choice
+  dict set plan delays $delays
+  dict lappend plan visited "$choice $count"
+  dict set plans $id $plan
 }
-dict for {id plan} $plans { dict set plans $id [concat $plan [list {}]] }
-for {set round 0} {$round < 8} {incr round} {
-  set means [port_register_means]
-  set mean [dict get $means slow]
-  set moved 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [register_means]
+  set changed 0
   dict for {id plan} $plans {
-    lassign $plan buffer chain choice names delays
-    set early inf
-    set late -inf
-    foreach name $names {
-      set offset [expr {[mid_arrival [get_pins "$name/CLK"] slow] - $mean}]
-      set early [expr {min($early, $offset)}]
-      set late [expr {max($late, $offset)}]
-    }
-    set count [llength $delays]
-    set shift [dict get $shifts $id]
-    if {$early < -min($limit, $shift + 10.0)} {
+    set names [dict get $plan names]
+    set shift [dict get $plan shift]
+    set choice [dict get $plan choice]
+    set count [llength [dict get $plan delays]]
+    lassign [offsets $names fast $means] early_fast late_fast
+    lassign [offsets $names slow $means] early_slow late_slow
+    if {$early_slow < -$limit || $early_fast < -$shift - 3.0} {
       if {$count < 3} {
-        set_delays $id [expr {$count + 1}]
+        set_state $id $choice [expr {$count + 1}]
       } elseif {$choice > 0} {
-        dict set plans $id [list $buffer $chain [expr {$choice - 1}] $names $delays]
-        set_delays $id 0
+        set_state $id [expr {$choice - 1}] 0
       } else continue
-    } elseif {$late > -$shift + 12.0} {
+      dict set plans $id settled 1
+    } elseif {$late_fast > -$shift + 8.0 && ![dict get $plan settled]} {
       if {$count > 0} {
-        set_delays $id [expr {$count - 1}]
-      } elseif {$choice + 1 < [llength $chain]} {
-        dict set plans $id [list $buffer $chain [expr {$choice + 1}] $names $delays]
-        set_delays $id 0
+        set next [list $choice [expr {$count - 1}]]
+      } elseif {$choice + 1 < [llength [dict get $plan chain]]} {
+        set next [list [expr {$choice + 1}] 0]
       } else continue
+      if {$next in [dict get $plan visited]} continue
+      set_state $id {*}$next
     } else continue
-    incr moved
+    incr changed
   }
-  utl::info FLW 234 "Round $round: $moved of $made input register groups changed ($kept registers stay)"
-  if {$moved == 0} break
+  utl::info FLW 234 "Round $round: $changed of $made input register groups changed ($kept registers stay)"
+  if {$changed == 0} break
   detailed_placement
   estimate_parasitics -placement
 }
 
 # RESULT
-set means [port_register_means]
+set means [register_means]
 foreach scene {slow fast} {
   set values {}
   dict for {id plan} $plans {
-    foreach name [lindex $plan 3] {
+    foreach name [dict get $plan names] {
       lappend values [expr {[mid_arrival [get_pins "$name/CLK"] $scene] - [dict get $means $scene]}]
     }
   }
   set values [lsort -real $values]
   utl::info FLW 233 [format "Input registers at %s: %d on %d new leaf buffers, %.1f to %.1f ps from the mean (median %.1f), mean %.1f ps" \
     $scene [llength $values] $made [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]] [dict get $means $scene]]
+  if {$scene eq "slow" && [lindex $values 0] < -$limit} {
+    utl::error FLW 238 "An input register stands [format %.1f [expr {-[lindex $values 0]}]] ps ahead of the mean, over $limit ps"
+  }
 }
