@@ -60,6 +60,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CORE_INPUT_AHEAD ?= 36
 export CORE_INPUT_AHEAD_MOST ?= 46
 export CORE_INPUT_SETUP_KEEP ?= 180
+export CORE_LANE_LATE ?= 18
 
 # Hold is repaired to 5 ps after the tree. The placement estimate reads the deep leaves later than the
 # extracted top, and the routed ECO closes what is left.

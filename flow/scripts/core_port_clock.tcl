@@ -106,6 +106,136 @@ dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
   dict set clocked [[$block findInst [get_full_name [$pin instance]]] getName] 1
 }
 
+# LANE CLOCK PINS
+# The tree balances each lane's clock pin by the slow view's latest clock path, not by the lane's mean, so
+# the lanes' registers can land well before the spine registers that face them, and hold from the lanes
+# fails at FF across both levels. Delay buffers ahead of each lane's clock pin bring the lane's mean
+# insertion (midway between its view's earliest and latest clock paths) CORE_LANE_LATE ps after those
+# registers at FF, where hold from the spine into the lanes has ample margin.
+proc view_insertion {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 239 "No $kind clock tree path in $liberty"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+set insertion [dict create slow [view_insertion $::env(CORE_LANE_LIB_SLOW)] fast [view_insertion $::env(CORE_LANE_LIB_FAST)]]
+proc lane_error {lane facing insertion ratio} {
+  set error 0.0
+  foreach scene {slow fast} {
+    set total 0.0
+    foreach name $facing { set total [expr {$total + [mid_arrival [get_pins $name/CLK] $scene]}] }
+    set offset [expr {[mid_arrival [get_pins [$lane getName]/clk] $scene] + [dict get $insertion $scene] \
+      - $total / [llength $facing]}]
+    set ::lane_offset($scene) $offset
+  }
+  set error [expr {abs($::lane_offset(fast) - $::env(CORE_LANE_LATE))}]
+  if {abs($::lane_offset(slow)) > $::env(CORE_INPUT_AHEAD_MOST)} {
+    set error inf
+  }
+  return $error
+}
+
+# Spine registers on a lane's data pins, directly or through one buffer or inverter
+proc facing_registers {lane} {
+  set found {}
+  foreach pin [$lane getITerms] {
+    if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(scan_|test_mode|rst_n)} [[$pin getMTerm] getName]]} continue
+    set nets [list [$pin getNet]]
+    if {[$pin isInputSignal]} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cells [list [$driver getInst]]
+      if {[regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        set far [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        if {$far ne "NULL"} { lappend cells [$far getInst] }
+      }
+    } else {
+      set cells {}
+      foreach iterm [[$pin getNet] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $lane} continue
+        lappend cells [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          foreach far [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$far isInputSignal]} { lappend cells [$far getInst] }
+          }
+        }
+      }
+    }
+    foreach cell $cells {
+      if {[[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+        dict set found [$cell getName] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set lane_master [[ord::get_db] findMaster dsc_lane]
+proc set_lane_delays {lane masters} {
+  upvar block block
+  set pin [$lane findITerm clk]
+  # Take out the delay buffers of an earlier try
+  while {[string match "clknet_[$lane getName]_*" [[$pin getNet] getName]]} {
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    set net [$pin getNet]
+    set source [[$buffer findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $pin connect $source
+  }
+  set index 0
+  foreach master $masters {
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_[$lane getName]_$index"]
+    set delayed [odb::dbNet_create $block "clknet_[$lane getName]_$index"]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $pin connect $delayed
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set choices {}
+foreach first {{} BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+  foreach second {{} BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    if {$first eq "" && $second ne ""} continue
+    lappend choices [concat $first $second]
+  }
+}
+foreach lane [$block getInsts] {
+  if {[$lane getMaster] ne $lane_master} continue
+  set facing [lmap name [facing_registers $lane] { expr {[dict exists $clocked $name] ? $name : [continue]} }]
+  set best {}
+  set best_error inf
+  foreach choice $choices {
+    set_lane_delays $lane $choice
+    set error [lane_error $lane $facing $insertion $ratio]
+    if {$error < $best_error} {
+      set best $choice
+      set best_error $error
+    }
+  }
+  set_lane_delays $lane $best
+  lane_error $lane $facing $insertion $ratio
+  utl::info FLW 240 [format "%s: delay buffers {%s} at its clock pin, %+.1f ps at SS and %+.1f ps at FF from its %d facing registers" \
+    [$lane getName] $best $::lane_offset(slow) $::lane_offset(fast) [llength $facing]]
+}
+
 # INTERFACE INPUTS
 set inputs {}
 foreach port [get_ports -filter "direction == input"] {
