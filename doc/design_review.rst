@@ -171,3 +171,64 @@ the specification can.
        meanwhile, so the extra addresses reach no SRAM and no port. Its retirement clears the pending
        count and the generated flag, and the next ``BEGIN`` reloads the address.
      - Reasoning. Sign-off's proof did not decide it, so it stays a survivor.
+
+Port register clocking
+----------------------
+
+Release 1.2 clocks the top's input registers ahead of the mean arrival (plan, Port register clocking).
+Before the first full run, that section, its script and the requirements went to one reviewer who had
+no part in them, with a trial top (sign-off's own timer) to read. Each fault below was fixed before the
+top of run core-route-4 was built; the trial top had hold +3.5 ps at FF and 814 delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The hold that limits a group was measured on the chains as stitched before the tree. The pixel
+       input registers of two leaf nets stayed at the mean (+13.9 ps at SS), held back by scan hops of
+       -2.6 ps that the stitch after the move removes, while their functional paths held by +83 ps.
+     - serious
+     - The measure leaves out paths into scan inputs.
+     - Run core-route-4: every group that stays names a functional path (``FLW-0236``), and
+       sign-off's hold at FF in both modes
+   * - The FF to SS ratio of 0.58 holds for the tree as a whole, not for each group: one pixel group
+       stood 28.8 ps ahead at SS but only 10.3 ps at FF, another the same 5.4 ps at both.
+     - moderate
+     - Each group is tuned on its FF arrival, which sets its hold, and held to the limit at SS.
+     - Run core-route-4 (``FLW-0233`` at both corners), sign-off's hold at FF
+   * - The tuning loop stopped after a fixed number of rounds in whatever state it had reached, and
+       nothing failed if a register ended beyond the 46 ps limit.
+     - moderate
+     - A group that goes too far is moved back and settled, a group moves up only into a state it has
+       not had, and the step stops with ``FLW-0238`` if any register stands beyond the limit. With a
+       limit of -100 ps the step stops with that message.
+     - Run core-route-4 (the loop ends at 0 changes), sign-off's clocks check
+   * - Each added delay buffer and its output net had the same name. The extracted SPEF then lost 19
+       nets, and sign-off's netlist reader refused the netlist, so gatesim, equiv, rtl, structure,
+       crossings, power, IR and parasitics failed on the trial top.
+     - serious
+     - The nets are named ``clknet_ahead_N_delay_K``.
+     - Sign-off of the top in run signoff-7 (parasitics and every netlist check)
+   * - Hold at the pixel inputs was thin: +3.5 ps at FF by sign-off, +0.08 ps with the routed repair's
+       margin at 3 ps, and the margin after the tree had been lowered from 10 to 5 ps.
+     - moderate
+     - The routed hold repair aims at 6 ps on its own extraction, which reads about 3 ps better than
+       sign-off's on these paths. The 5 ps after the tree stays, because the placement estimate reads
+       the deep leaves later than extraction.
+     - Sign-off's hold at FF and the flat timing at FF in run signoff-7
+   * - The query also moved spine registers that drive lane pins (the fabric credits), which are lane
+       port registers of the flat design and count against the 55.6 ps bound across both levels.
+     - moderate
+     - A register that drives a lane pin, directly or through one buffer or inverter, stays at the mean.
+     - Run core-route-4 (``FLW-0232``), the flat check's port register line in run signoff-7
+   * - The plan said that the output registers stay at the mean and that budgets count from the mean
+       at the port registers. Input registers that also drive outputs move, and the budgets count from
+       the mean over every register of the level. Registers on a clock gate's own output were skipped
+       without a note.
+     - minor
+     - Plan text corrected; the step counts and reports the registers that stay.
+     - The plan, ``FLW-0232``

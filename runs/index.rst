@@ -233,3 +233,14 @@ overflow, or the placer's density overflow where no routing ran.
      - 11 (top, global route)
      - 0
      - lane 7,875, ECO'd lane 8,070
+   * - :doc:`core-route-4`
+     - 3036fa4 to cade504
+     - top to GDS: input registers ahead of the mean, lanes' clock pins delayed, hold repair of missing
+       ends only and a routed hold ECO, no kept placement repairs, inverters in the east fence and the
+       channel kept free
+     - +169.1 (sign-off)
+     - 0
+     - +3.2 (sign-off), flat +4.0
+     - 1 (top, global route)
+     - 0
+     - top 22,765 cells, 921 hold buffers (26,485, 3,753)
