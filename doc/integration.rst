@@ -6,12 +6,12 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. The frozen design's are from signoff-5, the clean-checkout
-``make signoff`` of release 1.1's first cut, which repeated the figures of signoff-4; signoff-6, the
-clean-checkout ``make signoff`` of release 1.1, rebuilt the frozen design with the same figures and
-gave those of the late change. Where a figure comes from ``make handoff`` rather than from sign-off
-itself, it was measured with the hand-off's own scripts on the layouts, parasitics and views of that
-run, and the files handed off are those of signoff-6.
+Every measured figure below names its run. Release 1.2 (run signoff-7, the clean-checkout ``make
+signoff`` of commit c0bc929) keeps release 1.1's lanes and late change byte for byte and lays out the
+top anew, so the figures of the top, of its clock and of the flat timing are from signoff-7. The
+lane's own figures are from signoff-5 and signoff-6, which signoff-7 repeated. Where a figure comes
+from ``make handoff`` rather than from sign-off itself, it was measured with the hand-off's own scripts
+on the layouts, parasitics and views of that run, and the files handed off are those of signoff-7.
 Figures at the typical corner rest on the SRAMs' typical-only model and are marked as estimates.
 
 Outline and pins
@@ -74,12 +74,13 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
-35,668 flops of both levels the late rising arrival of ``clk`` runs from 359.1 to 428.7 ps at SS (mean
-386.2 ps) and from 207.8 to 249.0 ps at FF (mean 226.7 ps) (flat timing, signoff-5). The mean
-insertion of ``clk_ring`` is 119.1 ps at SS (sign-off of the top, signoff-5). Use these figures rather
+35,668 flops of both levels the late rising arrival of ``clk`` runs from 375.8 to 476.5 ps at SS (mean
+430.7 ps) and from 216.7 to 277.0 ps at FF (mean 254.0 ps) (flat timing, signoff-7). The top's own
+registers have a mean arrival of 389.4 ps at SS and 226.6 ps at FF (sign-off of the top, signoff-7). Use these figures rather
 than the clock-tree arcs of the core's Liberty views, which OpenSTA does not take from the registers
 alone. For ``clk`` at SS the rising arcs are 300.4 ps early and 80.3 ps late, so the early arc even
-exceeds the late one (hand-off view session on the layouts of signoff-5).
+exceeds the late one (hand-off view session on the layouts of signoff-5; the view of signoff-7 is built
+the same way).
 
 Top budgets
 -----------
@@ -104,10 +105,11 @@ in a flop and every output comes from a flop, so the budgets do not chain throug
    * - Test, shift mode at 100 MHz
      - 5 ns
 
-The leaf buffers of the pixel input registers are fed from one level higher in the tree, which clocks
-these registers earlier than the mean arrival and avoids hold buffers on every bit. Their paths from
-``pix_in_*`` keep +444.8 ps of setup slack at SS and, with a minimum outside delay of 0 ps, +8.7 ps of
-hold slack at FF, which is the core's worst hold (sign-off of the top, signoff-5).
+The input registers of the AXI4, command and pixel ports are clocked up to 35.1 ps ahead of the mean
+arrival at SS (22.0 ps at FF), as far as the paths from and into them allow (plan, Port register
+clocking). With a minimum outside delay of 0 ps the pixel inputs keep +3.2 ps of hold at FF, the core's
+worst hold, and the worst setup at SS is +169.1 ps, from ``axi_arready`` into a request queue's clock
+gate (sign-off of the top, signoff-7). The outside delays above are unchanged from release 1.1.
 
 Partition budgets
 -----------------
@@ -228,8 +230,8 @@ share: input paths from the pin to the first register, output paths from the las
 
 The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
 The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
-SS. Across both levels the port registers sit within 18.7 ps of the mean arrival at SS, against 55.6
-ps allowed (flat timing, signoff-5).
+SS. Across both levels the port registers sit within 33.6 ps of the mean arrival at SS and 18.3 ps at
+FF, against 55.6 ps allowed (flat timing, signoff-7).
 
 Clock insertion at the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +243,7 @@ port registers of that lane less the arrival at the lane's ``clk`` pin, both tak
 and late. Below it is the insertion that the lane has, from its timing views (the spread of its
 clock-tree arcs) and from its sign-off (the mean at its registers).
 
-.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-5, OpenROAD)
+.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-7, OpenROAD)
    :header-rows: 1
 
    * - Lane
@@ -250,25 +252,25 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - Left for the lane, TT (estimate)
      - Left for the lane, FF
    * - ``u_lane0``
-     - 73.4 to 82.6
-     - 254.2
-     - 184.7
-     - 145.8
+     - 119.8 to 134.9
+     - 232.2
+     - 169.0
+     - 133.1
    * - ``u_lane1``
-     - 74.9 to 84.3
-     - 244.1
-     - 174.7
-     - 135.7
+     - 118.3 to 133.3
+     - 233.9
+     - 169.0
+     - 131.9
    * - ``u_lane2``
-     - 73.3 to 82.5
-     - 256.0
-     - 184.2
-     - 143.8
+     - 119.1 to 134.1
+     - 237.2
+     - 172.2
+     - 135.2
    * - ``u_lane3``
-     - 74.8 to 84.2
-     - 243.0
-     - 174.2
-     - 135.5
+     - 118.1 to 133.1
+     - 236.1
+     - 170.8
+     - 133.1
    * - lane view, rising clock-tree arcs
      -
      - 227.1 to 293.0
@@ -280,12 +282,14 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - 189.1
      - 151.3
 
-A lane with more insertion than the top leaves for it clocks its port registers later than the spine's
-by the difference, which comes out of the setup slack of the lane's outputs and the hold slack of its
-inputs. At SS the lanes' mean sits within 1.2 ps of the spine's port registers in ``u_lane0`` and
-``u_lane2`` and 10.7 to 11.8 ps behind them in ``u_lane1`` and ``u_lane3``. At FF all four lanes are
-behind, by 5.5 to 15.8 ps. The flat timing covers these paths across both levels. Note that the top's own clock report from the layout flow counts the lanes' clock pins as sinks of its
-tree, so its skew figures hold this insertion and not a skew between registers.
+Each lane's clock pin is reached through two delay buffers that the top's flow adds after its tree
+(plan, Port register clocking). The lane has 17 to 23 ps more insertion than the top leaves for it at
+SS and 16 to 19 ps more at FF, so the lanes' port registers are clocked after the spine's beside them.
+That comes out of the setup slack of the lanes' outputs and the hold slack of their inputs, and adds
+to the hold slack of the lanes' outputs, which the flat timing showed to be the tighter side. The flat
+timing covers these paths across both levels: its worst hold at FF is +4.0 ps, inside the spine
+(signoff-7). Note that the top's own clock report from the layout flow counts the lanes' clock pins as
+sinks of its tree, so its skew figures hold this insertion and not a skew between registers.
 
 Power and IR drop
 -----------------
@@ -317,8 +321,9 @@ at the power of the workload at TT with the SRAMs' typical-only model, so they a
      - 2.152%
      -
 
-The workload draws 36.2 mW in a lane and 161.4 mW in the whole core (sign-off power at TT, signoff-5,
-estimate).
+The workload draws 36.2 mW in a lane (signoff-5) and 160.0 mW in the whole core, of it 7.7 mW in the
+top's own cells (sign-off power at TT, signoff-7, estimate; 161.4 mW in release 1.1). The top's drop
+in signoff-7 is 1.84% at VDD, as in the table.
 
 Ring master
 -----------

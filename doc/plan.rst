@@ -208,12 +208,70 @@ Port budgets
      - 5 ns
      - 5 ns
 
-Delays count from the mean clock arrival at the port registers. The driving cell is
+Delays count from the mean clock arrival over every register of the level. The driving cell is
 ``BUFx4_ASAP7_75t_L`` and the load 5 fF.
 
 The lane's ports are registered on both sides of its edge. Its first budget gives the outside 55% of
 the period (611 ps of input and output delay) and the inside 45% (500 ps), which covers a
 clock-to-output and the wire from a register beside the pin.
+
+Port register clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival M over every register of the level, taken at the
+register nearest it (the reference register). Hold at a top input is checked from the reference
+register's early arrival (derated by 0.95) to the capturing register's late arrival (derated by 1.05).
+With an input register clocked A ahead of the mean, a data path d from the pin to the register, the hold
+uncertainty of 8 ps and the register's hold time t_h, the slack at FF is
+
+   slack = d + 1.05 A - 0.10 M - 8 ps - t_h
+
+At FF the mean is about 220 ps, d about 11 ps (pin, port buffer and a short wire) and t_h about 7 ps,
+so an input register at the mean misses hold by about 26 ps, and with the flow's hold margin of 5 ps
+it needs three small delay cells. The input registers of the ``clk`` interfaces (AXI4, command and
+pixel tile) are therefore clocked ahead of the mean.
+
+- The tree's buffers take about 0.58 times as long at FF as at SS.
+- Sign-off's clocks check holds every register on a port path within 5% of the period (55.6 ps) of
+  the mean at every corner, and the flat check holds the lane's port registers to the same bound
+  across both levels. The farthest input register may stand 46 ps ahead at SS
+  (``CORE_INPUT_AHEAD_MOST``), which leaves 9.6 ps for extraction and for the mean's own move.
+- The target is 36 ps at SS (``CORE_INPUT_AHEAD``), about 21 ps at FF. That takes the miss at FF from
+  26 ps to about 4 ps, which one delay cell covers. A full cure would need 30 ps at FF, or 52 ps at SS,
+  too close to the limit.
+- Paths into an input register lose A in setup. Besides the port paths, these include the AXI4
+  handshake inputs through the queue counters. A group moves only as far as keeps the paths into it
+  at 180 ps of setup slack at SS on the placement estimate (``CORE_INPUT_SETUP_KEEP``), close to the
+  top's worst setup slack of release 1.1 (+182.6 ps).
+- Paths that start at an input register lose A in hold. A group moves only as far as keeps those
+  paths at twice the hold margin at FF. The scan hops are left out of that measure, because the chains
+  are stitched again after the move.
+- A register that drives a lane pin stays at the mean, since it is a lane port register of the flat
+  design. So do the registers on a clock gate's own output.
+- An input register that also drives an output (AXI4 request identifiers and addresses) moves with
+  its group. Its output hold at FF keeps more than 38 ps, because the clock-to-output is about 40 ps.
+
+The flow finds the registers by query (every register that an interface input reaches through logic),
+moves the registers of one leaf net to a new leaf buffer on an earlier tap of their own branch, and
+tunes each group on its FF arrival, within the SS limit (``flow/scripts/core_port_clock.tcl``). The
+ring inputs (``clk_ring``, 10 ns) are left at their mean.
+
+The tree builder balances each lane's clock pin by the latest clock path of the lane's slow view
+(293.0 ps), not by the lane's mean insertion (254.8 ps at SS, 151.3 ps at FF), so the lanes' registers
+can land well before the spine registers that face them. Across both levels that failed hold from the
+lanes into the spine at FF by up to 10.4 ps, on paths that the top, reading the lane's timing view,
+saw met (run core-route-4). The flow therefore puts delay buffers ahead of each lane's clock pin, so
+that the lane's mean insertion (midway between its views' earliest and latest clock paths) lands
+``CORE_LANE_LATE`` = 18 ps after the mean arrival of the 440 spine registers on that lane's data pins at
+FF, and about 25 to 33 ps after them at SS. That costs hold from the spine into the lanes as much, which
+those paths can spare: they start with a clock-to-output of about 40 ps, and the flat check's worst hold
+at FF (+4.0 ps) lies inside the spine. The lanes' port registers then stand at most 33.6 ps from the
+mean of both levels at SS and 18.3 ps at FF (limit 55.6 ps).
+
+The 682 delay cells of release 1.1 on the lane outputs came from hold repair on the global-route
+estimate, which reads the deep leaves of the top's tree 10 to 20 ps later than the extracted top. The
+top now repairs only gross misses at global route and mends the rest on extracted parasitics after
+detailed routing.
 
 Floorplan
 ---------
@@ -372,6 +430,12 @@ with the release bars from one ``make signoff`` on a clean checkout of that comm
 Across both levels its port registers sit within 19.0 ps of the mean at SS, and the top keeps +182.6 ps
 of setup, as in the frozen design. Its read-grant path keeps +108.0 ps, over the 100 ps of the section
 Late change. A first cut, commit 5c758c6 (run signoff-5), kept only +57.0 ps there.
+
+Release 1.2 is commit c0bc929: the same lanes and late change as release 1.1, on a top laid out anew
+at the causes of its hold, repair and routing overhead (run core-route-4, section Port register
+clocking), signed off at every level with the release bars from one ``make signoff`` on a clean
+checkout of that commit (run signoff-7). The top places 22,765 cells with 921 hold buffers, against
+26,485 and 3,753 in release 1.1, and keeps +169.1 ps of setup at SS and +3.2 ps of hold at FF.
 
 Open points
 -----------

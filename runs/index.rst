@@ -244,3 +244,13 @@ overflow, or the placer's density overflow where no routing ran.
      - 1 (top, global route)
      - 0
      - top 22,765 cells, 921 hold buffers (26,485, 3,753)
+   * - :doc:`signoff-7`
+     - c0bc929
+     - release 1.2: make signoff from a clean checkout with the release bars, every level, flat timing,
+       every check, hand-off; the new top under release 1.1's lanes and late change
+     - +55.0 lane, +169.1 top, +55.0 flat; ECO'd +48.1, +169.1, +48.1
+     - 0
+     - +10.8 lane, +3.2 top, +4.0 flat; ECO'd +10.8, +3.2, +4.0
+     - 1 (top, global route)
+     - 0
+     - top 4,603.4 (4,910.4), lane 7,875, ECO'd lane 8,070
