@@ -108,7 +108,8 @@ Command port
      - Kernel complete. Rises two cycles after the last lane's ``uop_done`` pulse, and falls in the
        cycle after the next command word is accepted. Low after reset.
 
-Words are taken in order. ``cmd_data[63:60]`` is the opcode of a command word.
+Words are taken in order. ``cmd_data[63:60]`` is the opcode of a command word. Bits outside the
+listed fields are ignored.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -135,7 +136,8 @@ Words are taken in order. ``cmd_data[63:60]`` is the opcode of a command word.
 No command word is accepted while a kernel runs. ``cmd_ready`` is low from the acceptance of a
 ``START`` until the kernel completes, so a ``LOAD`` or ``START`` that arrives meanwhile waits, and the
 store is never written while a kernel runs. ``cmd_ready`` also drops for one cycle after each command
-word, so command words are taken at most every other cycle. The data words of a ``LOAD`` are taken one
+word, so command words are taken at most every other cycle. It does not drop after data words, the
+last one included. The data words of a ``LOAD`` are taken one
 a cycle. A ``LOAD`` whose data words stop arriving keeps the port waiting for them, and nothing else
 runs meanwhile.
 
@@ -327,7 +329,10 @@ Stream-buffer ordering
    * - Two streams of one lane on one pair
      - Share the pair as above. Neither stream's word order changes.
    * - Two write streams on one output queue, or a micro-op writing a queue that a read stream fills
-     - Order free. Words of the two sources interleave in any order.
+     - Order free. Words of the two sources interleave in any order. A micro-op that finds the queue
+       full waits for room, so the kernel waits for ever if only later micro-ops read the queue.
+   * - A memory read and a memory write of one line in one kernel, of one lane or two
+     - Order free. The read returns the line from before or after the write.
 
 Read after write
 ~~~~~~~~~~~~~~~~
@@ -466,13 +471,16 @@ A node passes every word on with one ring cycle of delay, except as follows.
 - A pending request with hop not zero leaves with hop one less.
 - A pending request with hop zero is for this node. The node takes it if its ring half and core half
   are both out of reset and its inbound FIFO has room. It then sends the frame on with state taken.
-  Otherwise it sends it on with state refused.
+  Otherwise it sends it on with state refused. The ring half sees a core reset up to three ring edges
+  after ``rst_n`` falls. A request taken in that time is removed by the reset and sent again under the
+  master's 128-cycle rule.
 - Taken and refused requests and responses pass unchanged.
 
 The core half executes a taken request and returns a response frame, with kind 1, state 0, hop 0, the
-request's write, target, register and tag, and as data the register's value (read) or the written
-value (write). A write to a read-only register or an address without a register changes nothing. A
-read of an address without a register returns 0. The node inserts the response at the next frame
+request's write, target, register and tag, and as data the register's value (read) or the request's
+data word as sent (write). The data word of a read request is ignored. A write to a read-only
+register or an address without a register changes nothing. A read of an address without a register
+returns 0. The response latency is free below the master's 128-cycle resend. The node inserts the response at the next frame
 boundary once its pass buffer is empty. Words that arrive meanwhile wait in the pass buffer, so a
 frame can be delayed by up to two ring cycles at a node, and frames never change order.
 
@@ -569,7 +577,7 @@ Registers
      - ``KERNEL_CYCLES``
      - RO
      - ``clk`` edges from the ``START`` command's acceptance to the edge at which ``cmd_irq`` rises,
-       for the last kernel
+       for the last kernel. While a kernel runs it reads the count so far.
 
 .. list-table:: Lane registers (targets 0 to 3); descriptors at 8 x stream + offset
    :header-rows: 1
@@ -616,15 +624,16 @@ Registers
    * - 0x20
      - ``LANE_STATUS``
      - RO
-     - ``[0]`` busy, ``[1]`` fabric error (sticky, cleared by ``BEGIN``)
+     - ``[0]`` busy, from ``BEGIN`` until ``END`` retires in the lane, ``[1]`` fabric error (sticky,
+       cleared by ``BEGIN``)
    * - 0x21
      - ``RETIRED``
      - RO
      - micro-ops retired since ``BEGIN``, ``BEGIN`` and ``END`` not counted. A micro-op retires
        when its result reaches the result register, four cycles after issue, and ``NOP`` counts.
 
-Register bits not listed read as 0 and ignore writes. All registers are 0 after a core reset, except
-``ID``.
+Register bits not listed read as 0 and ignore writes. Fields that a stream's mode does not use are
+ignored. All registers are 0 after a core reset, except ``ID``.
 
 Pixel-tile bus
 --------------

@@ -101,8 +101,9 @@ three edges for every synchronizer below.
 
 ``rst_n`` must clear the following:
 
-- The spine and the lanes. The spine is in reset from the third ``clk`` edge and the lanes from the
-  fifth, and one edge in reset clears every register, so six ``clk`` cycles would do.
+- The spine and the lanes. The spine is in reset from the third ``clk`` edge. The lane port copy adds
+  two register stages and the lane registers its own ``rst_n`` pin, so lane logic is in reset from the
+  sixth. One edge in reset clears every register, so seven ``clk`` cycles would do.
 - The ring half of the crossing. It must be held for at least one ``clk_ring`` edge, and it must enter
   reset before the core half leaves it. Otherwise a write pointer left in the ring half would face a
   read pointer that was just cleared, and the core half would read stale entries. The ring half
@@ -305,8 +306,8 @@ ring cycles, and frames keep their order.
 
 The core half pops one request at a time. A lane target sends ``cfg_*`` through the lane port copy
 and, for a read, waits for ``cfg_rvalid`` from that lane. The spine target reads ``ID``,
-``STATUS`` or ``KERNEL_CYCLES``. Targets 5 to 7 read 0. A write responds with the written value. The
-response entry goes into the outbound FIFO.
+``STATUS`` or ``KERNEL_CYCLES``. Targets 5 to 7 read 0. A write responds with the request's data word as
+sent. The response entry goes into the outbound FIFO.
 
 Both FIFOs are ``dsc_async_fifo``: four entries of 57 bits (request header bits 24 to 0 and the data
 word), written in the writer's clock, with binary and Gray pointers in each domain and three
