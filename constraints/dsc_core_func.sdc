@@ -74,7 +74,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 # RESETS
 # Both resets are asynchronous and enter two-stage synchronizers in both clock domains. Bound the wire to each
 # first stage by one core period, the shorter of the two, and skip hold, which the synchronizer makes
-# meaningless.
+# meaningless. rst_n also holds axi_arvalid, axi_awvalid and axi_wvalid low through one gate each while it
+# is low; the same bound, less the ports' output delay, covers that path, and its hold is meaningless too,
+# since the valids' registers are cleared before the pin rises.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 

@@ -48,7 +48,9 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # RESETS
 # Both resets are asynchronous and enter two-stage synchronizers in both clock domains. Bound the wire to each
-# first stage by one period, and skip hold, which the synchronizer makes meaningless.
+# first stage by one period, and skip hold, which the synchronizer makes meaningless. rst_n also holds
+# axi_arvalid, axi_awvalid and axi_wvalid low through one gate each, under the same bound and for the same
+# reason without hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 

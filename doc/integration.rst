@@ -87,7 +87,8 @@ Top budgets
 
 The core was closed against these outside delays, counted from the mean clock arrival at the port
 registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port. Every input is captured
-in a flop and every output comes from a flop, so the budgets do not chain through the core.
+in a flop and every output comes from a flop, so the budgets do not chain through the core. The
+AXI4 valids pass one AND gate with ``rst_n`` after their flops.
 
 .. list-table::
    :header-rows: 1

@@ -69,10 +69,10 @@ passing while the core is in reset.
      - Memory contents and the pixel pipeline
      - Both minimums
 
-The minimum lengths are derived in the plan. Because the reset passes a synchronizer,
-``cmd_ready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``, ``axi_bready`` and
-``cmd_irq`` fall at most three ``clk`` cycles after ``rst_n`` falls, and stay low until three to four
-cycles after it rises. A command presented in the first cycle after
+The minimum lengths are derived in the plan. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``
+are low whenever ``rst_n`` is low. Because the reset passes a synchronizer, ``cmd_ready``,
+``axi_rready``, ``axi_bready`` and ``cmd_irq`` fall at most three ``clk`` cycles after ``rst_n``
+falls. All seven stay low until three to four cycles after it rises. A command presented in the first cycle after
 ``rst_n`` rises is accepted once ``cmd_ready`` rises and is executed normally. While the ring half is
 in reset, ``ring_out_valid`` is low and frames arriving at ``ring_in`` are lost. Frames that a ring
 reset cuts are handled as given under Framing and ring resets. Once the ring half is
@@ -403,7 +403,8 @@ The port is AXI4 with a 128-bit data bus, a 40-bit address and a 4-bit ID.
      - high whenever the core is out of reset
 
 The core keeps any number of reads and writes outstanding. Each lane's requests leave in the order
-that the lane made them. W beats follow the order of their bursts on AW, and never lead their AW.
+that the lane made them. W beats follow the order of their bursts on AW. A burst's beats are offered
+from the cycle in which its AWVALID is high, and may be taken before its AW.
 
 AR and AW each have their own round-robin arbiter over the lanes, and the lane of a request is
 ``axi_arid[3:2]`` or ``axi_awid[3:2]``. A lane waits on AR while its oldest request not yet sent is

@@ -125,7 +125,9 @@ Spine
 - One copy of each broadcast and response register for each lane, next to that lane's pins.
 
 Every top-level input is captured in a flop and every top-level output is driven from a flop. The
-AXI4 and command budgets leave too little of the period for any path from port to port. The units,
+AXI4 and command budgets leave too little of the period for any path from port to port. Only
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` pass one gate after their flops, which holds
+them low while ``rst_n`` is low, as AXI4 asks of a manager in reset. The units,
 their pipelines and the micro-op credit loop, counted register by register, are in :doc:`spine`.
 
 Fabric latency

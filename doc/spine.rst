@@ -128,8 +128,11 @@ Eight ``clk_ring`` cycles are twice the four that we need. When both resets are 
 keep its own minimum.
 
 The synchronizer delays the assertion of the reset as well as its release. ``cmd_ready``,
-``axi_*valid``, ``axi_rready``, ``axi_bready`` and ``cmd_irq`` therefore fall two or three cycles
-after ``rst_n`` falls, and rise again three or four cycles after it rises.
+``axi_rready``, ``axi_bready`` and ``cmd_irq`` therefore fall two or three cycles after ``rst_n``
+falls. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are their valid registers anded with the
+``rst_n`` pin, so they are low whenever the pin is low, and their registers are cleared by the time it
+rises. ``cmd_ready``, ``axi_rready`` and ``axi_bready`` rise again three or four cycles after
+``rst_n`` rises, and no valid rises before then.
 
 Command port
 ------------
@@ -244,15 +247,16 @@ refills its head in the cycle of a pop, which it needs for one micro-op a cycle.
 port copies return a request credit when a request leaves its queue for an output register, and a
 write-beat credit when a beat leaves for ``axi_wdata``.
 
-- AR. The round-robin arbiter picks among lanes whose queue head is a read. The winner loads
-  ``axi_arvalid``, ``axi_arid`` (lane and stream) and the line address when the register is empty or
-  ``axi_arready`` is high.
+- AR. The round-robin arbiter picks among lanes whose queue head is a read. The winner loads the
+  valid register behind ``axi_arvalid``, ``axi_arid`` (lane and stream) and the line address when
+  the register is empty or ``axi_arready`` is high.
 - AW. As AR, but a lane is eligible only with four of its beats queued and not yet claimed by an
   earlier AW. W then never waits for a lane, and a slow lane cannot block the W channel.
-- W. An accepted AW puts its lane into an 8-entry order queue. W takes four beats from the head
-  lane, with ``axi_wlast`` on the fourth. Because the order entry is written at the AW handshake, the
-  first beat of a burst is offered one cycle after its AW is accepted at the earliest. Eight entries
-  are enough because each lane can have at most two bursts claimed.
+- W. An AW granted into the output register puts its lane into an 8-entry order queue. W takes
+  four beats from the head lane, with ``axi_wlast`` on the fourth. The first beat of a burst is
+  offered in the cycle after the grant at the earliest, which is the first cycle in which its
+  ``axi_awvalid`` is high, and does not wait for ``axi_awready``. Eight entries are enough because
+  each lane can have at most two bursts claimed.
 - R and B. ``axi_rready`` and ``axi_bready`` are flops set to 1 one cycle after reset. The skid
   registers take every beat and response, and each lane port copy keeps those whose ID has its lane
   number.

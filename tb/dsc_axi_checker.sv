@@ -124,9 +124,10 @@ module dsc_axi_checker (
       aw_held = 0;
       w_held = 0;
       clear_order();
+      // AXI4 requires the manager's valids low during reset, from the first edge.
+      if (enabled && (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0))
+        fail("a valid is high while rst_n is low");
       if (enabled && cycles_in_reset > RESET_GRACE) begin
-        if (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0)
-          fail("a valid is high while rst_n is low");
         if (rready !== 1'b0 || bready !== 1'b0) fail("rready or bready is high while rst_n is low");
       end
     end else if (enabled) begin
@@ -169,8 +170,10 @@ module dsc_axi_checker (
         check_order(1, int'(awid[3:2]));
       end
 
-      // W follows its AW
+      // W follows the order of AW, and a burst's beats are offered from its AWVALID on
       if (wvalid === 1'b1) begin
+        if (w_beat_count / 4 >= aw_count + ((awvalid && !awready) ? 1 : 0))
+          fail($sformatf("W beat %0d of burst %0d is offered before its AW", w_beat_count % 4, w_beat_count / 4));
         if (wstrb !== 16'hFFFF) fail($sformatf("wstrb 0x%0h, expected all ones", wstrb));
         if (wlast !== (w_beat_count % 4 == 3))
           fail($sformatf("wlast %0b on beat %0d of a burst", wlast, w_beat_count % 4));
@@ -180,11 +183,7 @@ module dsc_axi_checker (
       end
       w_held = wvalid && !wready;
       w_payload = {wdata, wlast, wstrb};
-      if (wvalid && wready) begin
-        if (w_beat_count / 4 >= aw_count)
-          fail($sformatf("W beat %0d of burst %0d leads its AW", w_beat_count % 4, w_beat_count / 4));
-        w_beat_count++;
-      end
+      if (wvalid && wready) w_beat_count++;
     end
   end
 

@@ -44,6 +44,7 @@ module dsc_axi_memory
   bit interleave        = 1'b0;
   longint w_hold_after  = -1;             // W beats taken before wready stays low, -1 for none
   int w_ready_period    = 0;              // wready only every this many cycles, 0 for none
+  bit aw_waits_for_w    = 1'b0;           // awready only once the burst's W data is offered
   int read_errors [16];                   // bursts of an ID still to answer with SLVERR
   bit read_hold [16];                     // IDs whose R beats wait
   int write_errors [16];
@@ -241,7 +242,10 @@ module dsc_axi_memory
         w_beats.push_back(wdata);
         write_beats++;
       end
-      awready <= chance(aw_ready_percent);
+      // A subordinate may wait for WVALID before it raises AWREADY (AXI4, write transaction
+      // dependencies). Beats already taken beyond the addresses received count as seen data.
+      awready <= chance(aw_ready_percent) &&
+                 (!aw_waits_for_w || wvalid || w_beats.size() > 4 * aw_ids.size());
       wready <= chance(w_ready_percent) && !(w_hold_after >= 0 && write_beats >= w_hold_after)
                 && (w_ready_period == 0 || cycle % w_ready_period == 0);
 

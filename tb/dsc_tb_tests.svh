@@ -432,6 +432,10 @@
     check_counters("AXI stress with errors");
     stress_kernel("AXI stress without errors");
     check_counters("AXI stress without errors");
+    u_memory.aw_waits_for_w = 1;
+    stress_kernel("AXI stress, AWREADY after WVALID");
+    check_counters("AXI stress, AWREADY after WVALID");
+    u_memory.aw_waits_for_w = 0;
   endtask
 
   // COMMAND PORT
@@ -746,6 +750,12 @@
     wait_cycles(300);
     if (u_memory.ar_log[2].size() == 0 || u_memory.aw_log[3].size() == 0)
       fail("no reads or writes were under way when the reset came");
+
+    // AR and AW stalled, so that their valids are high when the reset comes
+    u_memory.ar_ready_percent = 0;
+    u_memory.aw_ready_percent = 0;
+    wait_cycles(40);
+    if (axi_arvalid !== 1'b1 || axi_awvalid !== 1'b1) fail("AR and AW were not both waiting when the reset came");
     fork
       core_reset(64);
       begin
@@ -754,6 +764,8 @@
       end
       begin
         @(posedge rst_n);
+        u_memory.ar_ready_percent = 100;
+        u_memory.aw_ready_percent = 100;
         u_command.push(make_load(20, 1));
         u_command.push(make_uop(OP_MAX, 3'd0, 3'd1, SRC_ZERO, DST_Q4, 1, 1, 0, 0, 0));
       end

@@ -2,6 +2,7 @@
 module dsc_axi_manager (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               raw_rst_n,         // the rst_n pin, before the spine's synchronizer
   input  logic               scan_en,
 
   // AXI4 PORT
@@ -78,7 +79,9 @@ module dsc_axi_manager (
   logic        read_take;
   logic        write_take;
 
-  logic [1:0]  address_lane;           // lane of the AW held in the output register
+  logic        read_address_valid;
+  logic        write_address_valid;
+  logic        beat_valid;
   logic        order_push;
   logic [1:0]  order_entry [8];
   logic [2:0]  order_write;
@@ -167,14 +170,14 @@ module dsc_axi_manager (
     .grant_valid (read_grant_valid)
   );
 
-  assign read_load = !axi_arvalid || axi_arready;
+  assign read_load = !read_address_valid || axi_arready;
   assign read_take = read_load && read_grant_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_arvalid <= 1'b0;
+      read_address_valid <= 1'b0;
     end else if (read_load) begin
-      axi_arvalid <= read_grant_valid;
+      read_address_valid <= read_grant_valid;
     end
   end
 
@@ -198,31 +201,31 @@ module dsc_axi_manager (
     .grant_valid (write_grant_valid)
   );
 
-  assign write_load = !axi_awvalid || axi_awready;
+  assign write_load = !write_address_valid || axi_awready;
   assign write_take = write_load && write_grant_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awvalid <= 1'b0;
+      write_address_valid <= 1'b0;
     end else if (write_load) begin
-      axi_awvalid <= write_grant_valid;
+      write_address_valid <= write_grant_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_take) begin
-      axi_awid     <= {write_grant_index, queue_head[write_grant_index][35:34]};
-      write_line   <= queue_head[write_grant_index][33:0];
-      address_lane <= write_grant_index;
+      axi_awid   <= {write_grant_index, queue_head[write_grant_index][35:34]};
+      write_line <= queue_head[write_grant_index][33:0];
     end
   end
 
   assign axi_awaddr = {write_line, 6'd0};
 
   // W ORDER
-  // A burst enters the order queue when its AW is accepted, so no W beat leads its AW.
+  // A burst enters the order queue when its AW is granted into the output register, so its
+  // beats are offered from the cycle in which its AWVALID is high, without waiting for AWREADY.
   // Eight entries hold every burst that eight beat slots a lane can have claimed.
-  assign order_push = axi_awvalid && axi_awready;
+  assign order_push = write_take;
   assign order_pop  = beat_take && (beat_number == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -247,7 +250,7 @@ module dsc_axi_manager (
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_entry[order_write] <= address_lane;
+      order_entry[order_write] <= write_grant_index;
     end
   end
 
@@ -255,17 +258,17 @@ module dsc_axi_manager (
   assign order_lane  = order_entry[order_read];
 
   // W CHANNEL
-  assign beat_load = !axi_wvalid || axi_wready;
+  assign beat_load = !beat_valid || axi_wready;
   assign beat_take = beat_load && order_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_wvalid  <= 1'b0;
+      beat_valid  <= 1'b0;
       axi_wlast   <= 1'b0;
       beat_number <= 2'd0;
     end else begin
       if (beat_load) begin
-        axi_wvalid <= order_valid;
+        beat_valid <= order_valid;
       end
       if (beat_take) begin
         axi_wlast   <= (beat_number == 2'd3);
@@ -279,6 +282,14 @@ module dsc_axi_manager (
       axi_wdata <= beat_queue_head[order_lane];
     end
   end
+
+  // VALIDS IN RESET
+  // The three valids are low whenever the rst_n pin is low, from the edge of the pin itself,
+  // while their registers clear through the spine's synchronizer two clk edges later and so
+  // are still low when the pin rises: leaving reset stays synchronous.
+  assign axi_arvalid = read_address_valid && raw_rst_n;
+  assign axi_awvalid = write_address_valid && raw_rst_n;
+  assign axi_wvalid  = beat_valid && raw_rst_n;
 
   // R AND B SKID REGISTERS
   always_ff @(posedge clk) begin
@@ -320,8 +331,8 @@ module dsc_axi_manager (
   // CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(order_push && order_count == 4'd8));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_take |-> beat_queue_valid[order_lane]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (axi_wvalid && !axi_wready) |=> $stable(axi_wdata) && axi_wvalid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (axi_arvalid && !axi_arready) |=> $stable(axi_araddr) && axi_arvalid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (axi_awvalid && !axi_awready) |=> $stable(axi_awaddr) && axi_awvalid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || raw_rst_n !== 1'b1) (axi_wvalid && !axi_wready) |=> $stable(axi_wdata) && axi_wvalid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || raw_rst_n !== 1'b1) (axi_arvalid && !axi_arready) |=> $stable(axi_araddr) && axi_arvalid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || raw_rst_n !== 1'b1) (axi_awvalid && !axi_awready) |=> $stable(axi_awaddr) && axi_awvalid);
 
 endmodule

@@ -160,6 +160,7 @@ module dsc_spine (
   dsc_axi_manager u_axi_manager (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .raw_rst_n        (rst_n),
     .scan_en          (scan_en),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
