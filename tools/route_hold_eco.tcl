@@ -9,6 +9,13 @@ set extraction [list -ext_model_file $::env(RCX_RULES) -for_timing]
 extract_parasitics {*}$extraction
 report_worst_slack -min
 
+# PROJECT CONSTRAINTS FOR THE REPAIR
+# A flow script may tighten the repair's targets, such as the hold margin of some registers.
+if {[info exists ::env(CORE_ECO_CONSTRAINTS)] && $::env(CORE_ECO_CONSTRAINTS) ne ""} {
+  source $::env(CORE_ECO_CONSTRAINTS)
+  report_worst_slack -min
+}
+
 # REPAIR
 repair_routed_timing -rounds 2 -skip_layers -hold_margin $::env(CORE_ECO_HOLD_MARGIN) -extract_args $extraction \
   -hold_args {-hold_missed_only}
