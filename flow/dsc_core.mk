@@ -156,11 +156,14 @@ $(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
 # Global route with repair, detailed route with antenna repair, a hold ECO on the routed top, then fill cells
 # in every row. The global-route estimate of the clock wires reads the leaves 10 to 20 ps later than the
 # extracted top, so hold repair at global route takes only gross misses, and the ECO mends the rest on
-# extracted parasitics (run core-route-4).
+# extracted parasitics (run core-route-4). The registers that lane outputs reach are repaired to
+# CORE_LANE_HOLD_EXTRA more, since the lane's fast view reads those paths about 12 ps longer than the
+# flat timing of both levels does (run core-route-5).
 CORE_ROUTE_HOLD_MARGIN ?= -30
 CORE_ECO_HOLD_MARGIN ?= 6
-CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl $(TOOLS_DIR)/route_hold_eco.tcl,$(CORE_ROUTE_HOLD_MARGIN) \
-  $(CORE_ECO_HOLD_MARGIN))
+CORE_LANE_HOLD_EXTRA ?= 12
+CORE_KEY_ROUTE := $(call stage_key,$(CORE_KEY_CTS),flow/scripts/core_global_route.tcl $(TOOLS_DIR)/route_hold_eco.tcl \
+  flow/scripts/core_lane_hold.tcl,$(CORE_ROUTE_HOLD_MARGIN) $(CORE_ECO_HOLD_MARGIN) $(CORE_LANE_HOLD_EXTRA))
 CORE_STAMP_ROUTE = $(CORE_STAMPS)/route.$(CORE_KEY_ROUTE)
 
 core-route: $(CORE_STAMP_ROUTE)
@@ -168,7 +171,8 @@ core-route: $(CORE_STAMP_ROUTE)
 $(CORE_STAMP_ROUTE): | $(CORE_STAMP_CTS)
 	$(call core_stage_begin,route)
 	$(CORE_FLOW) HOLD_SLACK_MARGIN=$(CORE_ROUTE_HOLD_MARGIN) do-5_1_grt do-5_2_route
-	CORE_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOOLS_DIR)/route_hold_eco.tcl \
+	CORE_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) CORE_ECO_CONSTRAINTS=$(CURDIR)/flow/scripts/core_lane_hold.tcl \
+	  CORE_LANE_HOLD_EXTRA=$(CORE_LANE_HOLD_EXTRA) $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOOLS_DIR)/route_hold_eco.tcl \
 	  > $(CORE_LOGS)/5_2_hold_eco.log 2>&1 || { tail -20 $(CORE_LOGS)/5_2_hold_eco.log; exit 1; }
 	grep -E '^worst slack|RCX-0911' $(CORE_LOGS)/5_2_hold_eco.log
 	$(CORE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
