@@ -254,3 +254,13 @@ overflow, or the placer's density overflow where no routing ran.
      - 1 (top, global route)
      - 0
      - top 4,603.4 (4,910.4), lane 7,875, ECO'd lane 8,070
+   * - :doc:`core-route-5`
+     - 98bb0d9 to 00c467d
+     - top to GDS on the mended AXI4 manager with release 1.2's flow; then 12 ps more hold margin on
+       the registers that lane outputs reach, in the routed hold ECO
+     - +70.3 (sign-off)
+     - 0
+     - +2.7 (sign-off), flat +4.7 (try 1: flat -1.4)
+     - 3 (top, global route)
+     - 0
+     - top 22,687 cells, 1,228 hold buffers (22,765, 921)
