@@ -6,12 +6,13 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. Release 1.2 (run signoff-7, the clean-checkout ``make
-signoff`` of commit c0bc929) keeps release 1.1's lanes and late change byte for byte and lays out the
-top anew, so the figures of the top, of its clock and of the flat timing are from signoff-7. The
-lane's own figures are from signoff-5 and signoff-6, which signoff-7 repeated. Where a figure comes
-from ``make handoff`` rather than from sign-off itself, it was measured with the hand-off's own scripts
-on the layouts, parasitics and views of that run, and the files handed off are those of signoff-7.
+Every measured figure below names its run. Release 1.3 (run signoff-8, the clean-checkout ``make
+signoff`` of commit 24bb3d6) keeps release 1.1's lanes and late change byte for byte and lays out the
+top anew on the mended AXI4 manager, so the figures of the top, of its clock and of the flat timing
+are from signoff-8. The lane's own figures are from signoff-5 and signoff-6, which signoff-8 repeated.
+Where a figure comes from ``make handoff`` rather than from sign-off itself, it was measured with the
+hand-off's own scripts on the layouts, parasitics and views of that run, and the files handed off are
+those of signoff-8.
 Figures at the typical corner rest on the SRAMs' typical-only model and are marked as estimates.
 
 Outline and pins
@@ -65,7 +66,8 @@ Clocks and resets
 - ``rst_n`` must be held low for at least 64 ``clk`` cycles and ``rst_ring_n`` for at least 8
   ``clk_ring`` cycles. Both may be asserted and released at any time, without regard to the clocks.
 - ``rst_n`` is also the reset of the AXI4 interface. The network interface on the other side must be
-  reset by the same signal, so that no transaction survives a core reset.
+  reset by the same signal, so that no transaction survives a core reset. ``axi_arvalid``,
+  ``axi_awvalid`` and ``axi_wvalid`` are low whenever ``rst_n`` is low, from the pin's edge on.
 - ``rst_ring_n`` can be asserted at one core while the master and the rest of the ring keep running.
   The node then passes and takes nothing until it has seen an idle ring cycle, so frames that arrive
   in the meantime are lost (interface specification, section Register ring, Framing and ring resets).
@@ -74,12 +76,13 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
-35,668 flops of both levels the late rising arrival of ``clk`` runs from 375.8 to 476.5 ps at SS (mean
-430.7 ps) and from 216.7 to 277.0 ps at FF (mean 254.0 ps) (flat timing, signoff-7). The top's own
-registers have a mean arrival of 389.4 ps at SS and 226.6 ps at FF (sign-off of the top, signoff-7). Use these figures rather
+35,666 flops of both levels the late rising arrival of ``clk`` runs from 406.7 to 508.0 ps at SS (mean
+461.1 ps) and from 235.5 to 298.3 ps at FF (mean 266.4 ps) (flat timing, signoff-8). The top's own
+port registers have a mean arrival of 426.2 ps at SS and 242.4 ps at FF (sign-off of the top,
+signoff-8). Use these figures rather
 than the clock-tree arcs of the core's Liberty views, which OpenSTA does not take from the registers
 alone. For ``clk`` at SS the rising arcs are 300.4 ps early and 80.3 ps late, so the early arc even
-exceeds the late one (hand-off view session on the layouts of signoff-5; the view of signoff-7 is built
+exceeds the late one (hand-off view session on the layouts of signoff-5; the view of signoff-8 is built
 the same way).
 
 Top budgets
@@ -106,11 +109,13 @@ AXI4 valids pass one AND gate with ``rst_n`` after their flops.
    * - Test, shift mode at 100 MHz
      - 5 ns
 
-The input registers of the AXI4, command and pixel ports are clocked up to 35.1 ps ahead of the mean
-arrival at SS (22.0 ps at FF), as far as the paths from and into them allow (plan, Port register
-clocking). With a minimum outside delay of 0 ps the pixel inputs keep +3.2 ps of hold at FF, the core's
-worst hold, and the worst setup at SS is +169.1 ps, from ``axi_arready`` into a request queue's clock
-gate (sign-off of the top, signoff-7). The outside delays above are unchanged from release 1.1.
+The input registers of the AXI4, command and pixel ports are clocked ahead of the mean arrival as far
+as the paths from and into them allow (plan, Port register clocking), and every port register stands
+within 48.5 ps of the mean at SS and 37.8 ps at FF. With a minimum outside delay of 0 ps the pixel
+inputs keep +2.7 ps of hold at FF, the core's worst hold, and the worst setup at SS is +70.3 ps, from
+``axi_arready`` into a request queue's clock gate (sign-off of the top, signoff-8). The path from
+``rst_n`` to the three AXI4 valids is bounded by the reset's 1,111 ps less the port's outside delay.
+The outside delays above are unchanged from release 1.1.
 
 Partition budgets
 -----------------
@@ -231,8 +236,8 @@ share: input paths from the pin to the first register, output paths from the las
 
 The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
 The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
-SS. Across both levels the port registers sit within 33.6 ps of the mean arrival at SS and 18.3 ps at
-FF, against 55.6 ps allowed (flat timing, signoff-7).
+SS. Across both levels the port registers sit within 44.2 ps of the mean arrival at SS and 31.9 ps at
+FF, against 55.6 ps allowed (flat timing, signoff-8).
 
 Clock insertion at the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +249,7 @@ port registers of that lane less the arrival at the lane's ``clk`` pin, both tak
 and late. Below it is the insertion that the lane has, from its timing views (the spread of its
 clock-tree arcs) and from its sign-off (the mean at its registers).
 
-.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-7, OpenROAD)
+.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-8, OpenROAD)
    :header-rows: 1
 
    * - Lane
@@ -253,25 +258,25 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - Left for the lane, TT (estimate)
      - Left for the lane, FF
    * - ``u_lane0``
-     - 119.8 to 134.9
-     - 232.2
-     - 169.0
-     - 133.1
+     - 143.0 to 160.5
+     - 247.1
+     - 180.7
+     - 142.6
    * - ``u_lane1``
-     - 118.3 to 133.3
-     - 233.9
-     - 169.0
-     - 131.9
+     - 143.4 to 161.2
+     - 269.4
+     - 195.0
+     - 153.2
    * - ``u_lane2``
-     - 119.1 to 134.1
-     - 237.2
-     - 172.2
-     - 135.2
+     - 147.9 to 165.9
+     - 235.7
+     - 171.2
+     - 134.4
    * - ``u_lane3``
-     - 118.1 to 133.1
-     - 236.1
-     - 170.8
-     - 133.1
+     - 143.0 to 160.6
+     - 253.4
+     - 181.6
+     - 140.8
    * - lane view, rising clock-tree arcs
      -
      - 227.1 to 293.0
@@ -284,13 +289,19 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - 151.3
 
 Each lane's clock pin is reached through two delay buffers that the top's flow adds after its tree
-(plan, Port register clocking). The lane has 17 to 23 ps more insertion than the top leaves for it at
-SS and 16 to 19 ps more at FF, so the lanes' port registers are clocked after the spine's beside them.
-That comes out of the setup slack of the lanes' outputs and the hold slack of their inputs, and adds
-to the hold slack of the lanes' outputs, which the flat timing showed to be the tighter side. The flat
-timing covers these paths across both levels: its worst hold at FF is +4.0 ps, inside the spine
-(signoff-7). Note that the top's own clock report from the layout flow counts the lanes' clock pins as
-sinks of its tree, so its skew figures hold this insertion and not a skew between registers.
+(plan, Port register clocking). Against what the top leaves for it, the lane's own insertion is 7.7,
+-14.6, 19.1 and 1.4 ps longer at SS for ``u_lane0`` to ``u_lane3``, and 8.7, -1.9, 16.9 and 10.5 ps
+longer at FF. The spine's 447 port registers of ``u_lane1`` sit on later leaves than those of the
+other lanes (mean 421.7 ps at SS against 392.6 to 405.2 ps), so that lane's registers are clocked
+before the spine's beside them, and the others' after. Where a lane is clocked late, that comes out
+of the setup slack of its outputs and the hold slack of its inputs and adds to the hold slack of its
+outputs; where it is clocked early, the other way round. The top's own timing reads the lanes'
+outputs from the lanes' fast views, about 12 ps longer than the flat timing does, so the top's layout
+repairs the registers that lane outputs reach to 12 ps more hold margin (plan, Port register
+clocking). The flat timing covers these paths across both levels: its worst hold at FF is +4.7 ps,
+inside the spine (signoff-8). Note that the top's own clock report from the layout flow counts the
+lanes' clock pins as sinks of its tree, so its skew figures hold this insertion and not a skew
+between registers.
 
 Power and IR drop
 -----------------
@@ -323,8 +334,8 @@ at the power of the workload at TT with the SRAMs' typical-only model, so they a
      -
 
 The workload draws 36.2 mW in a lane (signoff-5) and 160.0 mW in the whole core, of it 7.7 mW in the
-top's own cells (sign-off power at TT, signoff-7, estimate; 161.4 mW in release 1.1). The top's drop
-in signoff-7 is 1.84% at VDD, as in the table.
+top's own cells (sign-off power at TT, signoff-8, estimate; 161.4 mW in release 1.1). The top's drop
+in signoff-8 is 1.84% at VDD, as in the table.
 
 Ring master
 -----------
@@ -512,13 +523,13 @@ SS, 189.4 ps at TT (estimate) and 151.5 ps at FF (lane sign-off, signoff-6), wit
 frozen lane's, and the insertion that the top leaves for the lanes (table in Clock insertion at the
 lanes) serves it as it stands. Its timing views' rising clock-tree arcs span 227.1 to 296.3 ps at SS,
 170.9 to 216.0 ps at TT (estimate) and 135.7 to 169.9 ps at FF (hand-off view sessions, signoff-6).
-Across both levels the port registers sit up to 19.0 ps from the mean arrival at SS and 17.4 ps at FF,
-against 55.6 ps allowed and 18.7 and 17.3 ps in the frozen design (flat timing on the ECO'd
-netlists, signoff-6). Over all 35,668 flops the late arrival of ``clk`` runs from 359.1 to 432.0 ps
-at SS (mean 386.5 ps) and from 207.8 to 250.4 ps at FF (mean 226.9 ps), so the SoC's tree needs no
-change for the late change.
+Across both levels the port registers sit up to 44.0 ps from the mean arrival at SS and 31.7 ps at FF,
+against 55.6 ps allowed and 44.2 and 31.9 ps in the frozen design (flat timing on the ECO'd
+netlists, signoff-8). Over all 35,666 flops the late arrival of ``clk`` runs from 406.7 to 511.2 ps
+at SS (mean 461.4 ps) and from 235.5 to 298.3 ps at FF (mean 266.5 ps), within 0.3 ps of the frozen
+design's means, so the SoC's tree needs no change for the late change.
 
-.. list-table:: Worst slack of the late change, ps (sign-off and flat timing, signoff-6)
+.. list-table:: Worst slack of the late change, ps (lane: sign-off, signoff-6; top and flat: signoff-8)
    :header-rows: 1
 
    * - Mode, corner
@@ -527,20 +538,20 @@ change for the late change.
      - flat setup / hold
    * - func, SS
      - +48.1 / +28.7
-     - +182.6 / +14.3
-     - +48.1 / +18.9
+     - +70.3 / +13.8
+     - +48.1 / +17.0
    * - func, FF
      - +257.1 / +10.8
-     - +350.1 / +8.7
-     - +340.6 / +9.7
+     - +315.4 / +2.7
+     - +307.5 / +4.7
    * - shift, SS
      - +4,627.4 / +28.7
-     - +4,355.5 / +14.3
-     - +4,355.5 / +18.9
+     - +4,334.1 / +13.8
+     - +4,334.1 / +17.0
    * - shift, FF
      - +4,757.1 / +10.8
-     - +4,633.7 / +8.7
-     - +4,633.7 / +9.7
+     - +4,632.9 / +2.7
+     - +4,632.9 / +4.7
 
 The lane's worst setup paths at SS run inside the lane, from a stream's ``read_word`` register
 through the late change's compare and the grant to the stream's fill count (``filled_words``), and
@@ -549,4 +560,4 @@ check (worst at the chip enable of pair 1's even SRAM), over the 100 ps that the
 late change.
 The top's worst setup is that of the frozen design. The static IR drop of the ECO'd lane is 0.31% and
 that of the top on it 1.84% (VDD, at the sequencer SRAM), 2.15% together against 3%. The workload draws
-36.2 mW in a lane and 161.5 mW in the whole core (sign-off power at TT, estimate).
+36.2 mW in a lane and 160.1 mW in the whole core (sign-off power at TT, signoff-8, estimate).

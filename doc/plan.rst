@@ -265,10 +265,19 @@ lanes into the spine at FF by up to 10.4 ps, on paths that the top, reading the 
 saw met (run core-route-4). The flow therefore puts delay buffers ahead of each lane's clock pin, so
 that the lane's mean insertion (midway between its views' earliest and latest clock paths) lands
 ``CORE_LANE_LATE`` = 18 ps after the mean arrival of the 440 spine registers on that lane's data pins at
-FF, and about 25 to 33 ps after them at SS. That costs hold from the spine into the lanes as much, which
-those paths can spare: they start with a clock-to-output of about 40 ps, and the flat check's worst hold
-at FF (+4.0 ps) lies inside the spine. The lanes' port registers then stand at most 33.6 ps from the
-mean of both levels at SS and 18.3 ps at FF (limit 55.6 ps).
+FF, and about 25 to 33 ps after them at SS, by the tree stage's own timing. That costs hold from the
+spine into the lanes as much, which those paths can spare: they start with a clock-to-output of about
+40 ps. Measured on the extracted layout of run signoff-8, the offset at FF is -1.9 to +16.9 ps, the
+lowest for ``u_lane1``, whose facing spine registers sit on later leaves than the other lanes'
+(integration notes, section Clock insertion at the lanes).
+
+The top times the paths out of a lane from the lane's fast timing view, which reads them about 12 ps
+longer than the flat timing of both levels does. The hold ECO on the routed top therefore repairs the
+808 registers that lane outputs reach to 12 ps more hold margin than the rest
+(``flow/scripts/core_lane_hold.tcl``); without it three configuration returns missed hold by up to
+1.4 ps at FF across both levels while the top's own sign-off passed (run core-route-5). The lanes'
+port registers stand at most 44.2 ps from the mean of both levels at SS and 31.9 ps at FF (limit
+55.6 ps, run signoff-8).
 
 The 682 delay cells of release 1.1 on the lane outputs came from hold repair on the global-route
 estimate, which reads the deep leaves of the top's tree 10 to 20 ps later than the extracted top. The
@@ -438,6 +447,13 @@ at the causes of its hold, repair and routing overhead (run core-route-4, sectio
 clocking), signed off at every level with the release bars from one ``make signoff`` on a clean
 checkout of that commit (run signoff-7). The top places 22,765 cells with 921 hold buffers, against
 26,485 and 3,753 in release 1.1, and keeps +169.1 ps of setup at SS and +3.2 ps of hold at FF.
+
+Release 1.3 is commit 24bb3d6: the same lanes and late change, with the AXI4 manager mended after RTL
+freeze (its W beats no longer wait for the AW handshake, and its valids are low whenever ``rst_n`` is
+low), on a top laid out anew by release 1.2's flow with a larger hold margin on the registers that
+lane outputs reach (run core-route-5), signed off at every level with the release bars from one
+``make signoff`` on a clean checkout of that commit (run signoff-8). The top places 22,687 cells with
+1,228 hold buffers and keeps +70.3 ps of setup at SS and +2.7 ps of hold at FF.
 
 Open points
 -----------
