@@ -264,3 +264,14 @@ overflow, or the placer's density overflow where no routing ran.
      - 3 (top, global route)
      - 0
      - top 22,687 cells, 1,228 hold buffers (22,765, 921)
+   * - :doc:`signoff-8`
+     - 24bb3d6
+     - release 1.3: make signoff from a clean checkout with the release bars, every level, flat timing,
+       every check, hand-off; the mended AXI4 manager and its new top under release 1.1's lanes and
+       late change
+     - +55.0 lane, +70.3 top, +55.0 flat; ECO'd +48.1, +70.3, +48.1
+     - 0
+     - +10.8 lane, +2.7 top, +4.7 flat; ECO'd +10.8, +2.7, +4.7
+     - 3 (top, global route)
+     - 0
+     - top 4,597.8 (4,603.4), lane 7,875, ECO'd lane 8,070
