@@ -9,16 +9,20 @@ set extraction [list -ext_model_file $::env(RCX_RULES) -for_timing]
 extract_parasitics {*}$extraction
 report_worst_slack -min
 
-# PROJECT CONSTRAINTS FOR THE REPAIR
-# A flow script may tighten the repair's targets, such as the hold margin of some registers.
+# REPAIR
+# The first repair takes every end to the hold margin.
+set repair [list repair_routed_timing -rounds 2 -skip_layers -hold_margin $::env(CORE_ECO_HOLD_MARGIN) \
+  -extract_args $extraction -hold_args {-hold_missed_only}]
+{*}$repair
+
+# PROJECT CONSTRAINTS FOR A SECOND REPAIR
+# A flow script may then tighten the targets of some ends, such as the hold margin of some registers, for
+# a second repair.
 if {[info exists ::env(CORE_ECO_CONSTRAINTS)] && $::env(CORE_ECO_CONSTRAINTS) ne ""} {
   source $::env(CORE_ECO_CONSTRAINTS)
   report_worst_slack -min
+  {*}$repair
 }
-
-# REPAIR
-repair_routed_timing -rounds 2 -skip_layers -hold_margin $::env(CORE_ECO_HOLD_MARGIN) -extract_args $extraction \
-  -hold_args {-hold_missed_only}
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
