@@ -156,9 +156,10 @@ $(CORE_STAMP_CTS): | $(CORE_STAMP_PLACE)
 # Global route with repair, detailed route with antenna repair, a hold ECO on the routed top, then fill cells
 # in every row. The global-route estimate of the clock wires reads the leaves 10 to 20 ps later than the
 # extracted top, so hold repair at global route takes only gross misses, and the ECO mends the rest on
-# extracted parasitics (run core-route-4). The registers that lane outputs reach are repaired to
+# extracted parasitics (run core-route-4). A second repair then takes the paths from lane outputs to
 # CORE_LANE_HOLD_EXTRA more, since the lane's fast view reads those paths about 12 ps longer than the
-# flat timing of both levels does (run core-route-5).
+# flat timing of both levels does (run core-route-5); the other paths into the same registers keep the
+# usual margin (run core-route-6).
 CORE_ROUTE_HOLD_MARGIN ?= -30
 CORE_ECO_HOLD_MARGIN ?= 6
 CORE_LANE_HOLD_EXTRA ?= 12

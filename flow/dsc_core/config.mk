@@ -60,6 +60,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CORE_INPUT_AHEAD ?= 36
 export CORE_INPUT_AHEAD_MOST ?= 46
 export CORE_INPUT_SETUP_KEEP ?= 180
+# An input register group takes a tap of its branch only while the tap's driver stands no more than this
+# (um) further from the group's leaf buffer than the leaf's own parent does: about the spine's width, so
+# groups in the spine may take any tap of the spine's tree and the pixel mouth's groups taps at the mouth
+# (run core-route-6).
+export CORE_INPUT_TAP_REACH ?= 50
 export CORE_LANE_LATE ?= 18
 
 # Hold is repaired to 5 ps after the tree. The placement estimate reads the deep leaves later than the

@@ -1,5 +1,6 @@
 # LANE RETURN HOLD MARGIN
-# Sourced by the hold ECO on the routed top, after the design and its parasitics are loaded.
+# Sourced by the hold ECO on the routed top, after the design and its parasitics are loaded and every end
+# has been repaired to the usual margin; a second repair follows.
 #
 # The top times a path out of a lane from the lane's fast timing view, and that view reads the lane's
 # output registers about 11 to 12 ps later than the flat timing of both levels does: the
@@ -41,5 +42,27 @@ foreach name $clock_pins {
   lappend clock_pin_objects [sta::find_pin $name]
 }
 set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $lane_hold_extra}] $clock_pin_objects
+
+# Only the paths that start at a lane take the larger margin. The repair before this script took every
+# path into these registers to the usual margin; the paths from the spine's registers and from the ports,
+# the scan shift paths among them, are left out of this second repair, which would otherwise pad them
+# too (70 delay cells on scan paths in run core-route-5). This is no timing exception of the design: it
+# only narrows what the second repair aims at, and sign-off and the flat timing time every path with the
+# specification's uncertainty. A check below fails if no path from a lane output is left in the repair.
+# The lanes' own clock pins count among the registers' clock pins, so they are taken out of the list.
+set register_cells [get_cells -of_objects $clock_pin_objects]
+set spine_starts {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "dsc_lane"} {
+    lappend spine_starts $pin
+  }
+}
+set_false_path -hold -from [concat [all_inputs] $spine_starts] -to $register_cells
+set lane_paths [find_timing_paths -path_delay min -through $lane_outputs -group_path_count 1]
+set register_names [lmap cell $register_cells { get_full_name $cell }]
+if {[llength $lane_paths] == 0 || [get_full_name [get_cells -of_objects [get_property [lindex $lane_paths 0] endpoint]]] \
+    ni $register_names} {
+  utl::error FLW 253 "core_lane_hold: no hold path from a lane output is left to a register that it reaches"
+}
 utl::info FLW 252 "[llength $clock_pins] registers reached from lane outputs are repaired with\
   [format %.1f $lane_hold_extra] ps more hold uncertainty"

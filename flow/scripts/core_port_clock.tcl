@@ -2,7 +2,10 @@
 # Hold at a port input counts from the early arrival of the reference register to the late arrival of the
 # capturing one. The input registers are therefore clocked ahead of the mean, by up to CORE_INPUT_AHEAD ps
 # at SS and never further than CORE_INPUT_AHEAD_MOST; the plan's clocking section derives both. The
-# registers of one leaf net move together to a new leaf buffer on an earlier tap of their own branch.
+# registers of one leaf net move together to a new leaf buffer, which stands where their old one stood and
+# hangs on an earlier tap of their own branch, no further than CORE_INPUT_TAP_REACH from it. The tree's
+# other leaves keep their arrival: groups that need delay behind a tap share its first delay buffer, and tree
+# buffers that lose all their loads are removed.
 set block [ord::get_db_block]
 set ahead $::env(CORE_INPUT_AHEAD)
 set limit $::env(CORE_INPUT_AHEAD_MOST)
@@ -47,7 +50,8 @@ proc tap_chain {net} {
     }
     set cell [$driver getInst]
     if {![string match clkbuf_* [$cell getName]]} break
-    lappend chain [list $net [mid_arrival [get_pins "[$cell getName]/[[$driver getMTerm] getName]"] slow]]
+    lassign [$cell getLocation] x y
+    lappend chain [list $net [mid_arrival [get_pins "[$cell getName]/[[$driver getMTerm] getName]"] slow] $x $y]
     set net [[$cell findITerm A] getNet]
   }
   return $chain
@@ -307,6 +311,35 @@ dict for {name inst} $reached {
 utl::info FLW 232 "[llength $inputs] interface inputs reach [dict size $reached] registers; [dict size $groups] leaf nets\
   take part, $lane_facing lane port registers and $gated registers on a clock gate's own output stay"
 
+# SHARED DELAY BUFFERS
+# The groups that need delay behind the same tap share its first delay buffer, which stands beside the tap's
+# driver, so that the tap's net gains one input pin however many of them hang on it. With a delay chain of
+# its own for each group, 16 delay buffers on one tap net made the other leaves below it up to 30 ps late
+# (run core-route-6).
+namespace eval ::port_clock { variable taps {} }
+proc tap_source {tap} {
+  variable ::port_clock::taps
+  lassign $tap net arrival x y
+  set name [$net getName]
+  if {![dict exists $taps $name]} {
+    set block [ord::get_db_block]
+    set index [dict size $taps]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkbuf_tap_$index"]
+    set output [odb::dbNet_create $block "clknet_tap_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set taps $name [list $inst $output $net]
+  }
+  lassign [dict get $taps $name] inst output net
+  if {[[$inst findITerm A] getNet] eq "NULL"} {
+    [$inst findITerm A] connect $net
+  }
+  return $output
+}
+
 # NEW LEAF BUFFERS
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set plans {}
@@ -316,6 +349,25 @@ dict for {key names} $groups {
   set leaf [$block findNet $key]
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set chain [tap_chain [[$leaf_buffer findITerm A] getNet]]
+  set size [llength $names]
+  # A tap is taken only while its driver stands no more than CORE_INPUT_TAP_REACH further from the leaf buffer
+  # than the leaf's own parent does. A clock wire's delay is the same at both corners, so a long new wire
+  # moves a group ahead at SS but not at FF, where its hold is decided; in release 1.3 wires of up to 150 um
+  # from taps in the spine to the pixel mouth left those groups 2 ps behind the mean at FF while 27 ps ahead
+  # at SS (run core-route-6).
+  set reach [ord::microns_to_dbu $::env(CORE_INPUT_TAP_REACH)]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  set kept_chain {}
+  foreach tap $chain {
+    if {[llength $tap] < 4} break
+    set distance [expr {abs([lindex $tap 2] - $leaf_x) + abs([lindex $tap 3] - $leaf_y)}]
+    if {![llength $kept_chain]} {
+      set parent_distance $distance
+    }
+    if {$distance > $parent_distance + $reach} break
+    lappend kept_chain $tap
+  }
+  set chain $kept_chain
   # Clocking a group earlier costs the paths that start at it as much hold at FF, and those that end at it
   # as much setup at SS. It moves while the first keep twice the hold margin and the second CORE_INPUT_SETUP_KEEP.
   set down [hold_from $names]
@@ -329,15 +381,9 @@ dict for {key names} $groups {
     continue
   }
   set total 0.0
-  set xs 0
-  set ys 0
   foreach name $names {
     set total [expr {$total + [mid_arrival [get_pins "$name/CLK"] slow]}]
-    lassign [[$block findInst $name] getLocation] x y
-    incr xs $x
-    incr ys $y
   }
-  set size [llength $names]
   set stage [expr {$total / $size - [lindex $chain 0 1]}]
   set choice [nearest_tap $chain $stage [expr {[dict get $means slow] - $shift / $ratio}]]
   set master [lindex $buffers [expr {$size <= 6 ? 0 : ($size <= 16 ? 1 : 2)}]]
@@ -351,7 +397,7 @@ dict for {key names} $groups {
     $clock_pin disconnect
     $clock_pin connect $new_net
   }
-  $buffer setLocation [expr {$xs / $size}] [expr {$ys / $size}]
+  $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
   # A fenced group keeps its leaf buffer inside the fence.
   set fence [[$block findInst [lindex $names 0]] getGroup]
@@ -365,17 +411,56 @@ dict for {key names} $groups {
     odb::dbNet_destroy $leaf
   }
   dict set plans $made [dict create buffer $buffer chain $chain choice $choice names $names shift $shift \
-    delays {} visited [list "$choice 0"] settled 0]
+    count 0 delays {} visited [list "$choice 0"] settled 0]
   incr made
 }
+
+# EMPTIED BRANCHES
+# A tree buffer whose loads have all moved to earlier taps is taken off its input net, so that it no longer
+# loads the tap, and put back when a group returns below it. Those still empty at the end are removed.
+proc settle_tree {plans} {
+  set parents {}
+  dict for {id plan} $plans {
+    set chain [dict get $plan chain]
+    for {set index 0} {$index + 1 < [llength $chain]} {incr index} {
+      set net [lindex $chain $index 0]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      dict set parents [[$driver getInst] getName] [lindex $chain [expr {$index + 1}] 0]
+    }
+  }
+  dict for {name tap} $::port_clock::taps {
+    dict set parents [[lindex $tap 0] getName] [lindex $tap 2]
+  }
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 32} {incr pass} {
+    set changed 0
+    dict for {name parent} $parents {
+      set inst [$block findInst $name]
+      set input [$inst findITerm A]
+      set loads 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads == 0 && [$input getNet] ne "NULL"} {
+        $input disconnect
+        incr changed
+      } elseif {$loads > 0 && [$input getNet] eq "NULL"} {
+        $input connect $parent
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+  }
+  return $parents
+}
+settle_tree $plans
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # TUNING
 # Each group is tuned on its FF arrival, which sets its hold, and held to the limit at SS. A group further
-# ahead than either allows gets a delay buffer above its leaf buffer (after three, the next tap down) and
-# is settled; one that stayed near the mean loses a delay buffer or takes the next tap up, into a state
+# ahead than either allows gets a delay buffer above its leaf buffer (the first is the tap's shared one;
+# after three, the next tap down) and is settled; one that stayed near the mean loses a delay buffer or takes the next tap up, into a state
 # that it has not had before.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc set_state {id choice count} {
@@ -389,10 +474,11 @@ proc set_state {id choice count} {
   }
   set input [$buffer findITerm A]
   $input disconnect
-  set from [lindex [dict get $plan chain] $choice 0]
+  set tap [lindex [dict get $plan chain] $choice]
+  set from [expr {$count > 0 ? [tap_source $tap] : [lindex $tap 0]}]
   set delays {}
   lassign [$buffer getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 1} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $delay_master "[$buffer getName]_delay_$index"]
     set net [odb::dbNet_create $block "[string map {clkbuf_ clknet_} [$buffer getName]]_delay_$index"]
     $net setSigType CLOCK
@@ -408,6 +494,7 @@ proc set_state {id choice count} {
   }
   $input connect $from
   dict set plan choice $choice
+  dict set plan count $count
   dict set plan delays $delays
   dict lappend plan visited "$choice $count"
   dict set plans $id $plan
@@ -419,7 +506,7 @@ for {set round 0} {$round < 12} {incr round} {
     set names [dict get $plan names]
     set shift [dict get $plan shift]
     set choice [dict get $plan choice]
-    set count [llength [dict get $plan delays]]
+    set count [dict get $plan count]
     lassign [offsets $names fast $means] early_fast late_fast
     lassign [offsets $names slow $means] early_slow late_slow
     if {$early_slow < -$limit || $early_fast < -$shift - 3.0} {
@@ -442,11 +529,24 @@ for {set round 0} {$round < 12} {incr round} {
   }
   utl::info FLW 234 "Round $round: $changed of $made input register groups changed ($kept registers stay)"
   if {$changed == 0} break
+  settle_tree $plans
   detailed_placement
   estimate_parasitics -placement
 }
 
 # RESULT
+set emptied 0
+dict for {name parent} [settle_tree $plans] {
+  set inst [$block findInst $name]
+  if {[[$inst findITerm A] getNet] ne "NULL"} continue
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr emptied
+}
+utl::info FLW 241 "$emptied tree buffers left without loads removed"
+detailed_placement
+estimate_parasitics -placement
 set means [register_means]
 foreach scene {slow fast} {
   set values {}
