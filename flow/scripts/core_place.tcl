@@ -183,7 +183,9 @@ foreach lane $lanes {
 # them, the east one because every bit enters it from the spine and leaves it for its pin within the
 # channel's height, and at 35% its west end overflowed the global routes by 189 tracks. The
 # mouth fences take the port buffers too, which would otherwise pile up at the fence's inner edge and double
-# the wiring across it.
+# the wiring across it. Every bit also crosses the spine's fence from west to east, past that fence's own
+# pins, so that fence takes as many rows again of the spine below the channel, where the sequencer store
+# leaves room; one channel tall, it overflowed the global routes inside (run core-route-6).
 set channel_lo 1e9
 set channel_hi -1e9
 foreach lane $lanes {
@@ -215,32 +217,29 @@ foreach stage {u_pix_west u_pix_spine u_pix_east} {
   if {![llength $members]} {
     utl::error FLW 922 "No cells under $stage"
   }
-  set length [expr {[cell_area $members] / [dict get $pixel_density $stage] / ($row_hi - $row_lo)}]
+  set lly $row_lo
+  if {$stage eq "u_pix_spine"} {
+    set lly [expr {$row_lo - ($row_hi - $row_lo)}]
+  }
+  set length [expr {[cell_area $members] / [dict get $pixel_density $stage] / ($row_hi - $lly)}]
   switch $stage {
     u_pix_west  { set llx $row_west }
     u_pix_spine { set llx [expr {$spine_center - $length / 2.0}] }
     u_pix_east  { set llx [expr {$row_east - $length}] }
   }
-  fence $stage $llx $row_lo [expr {$llx + $length}] $row_hi $members
+  fence $stage $llx $lly [expr {$llx + $length}] $row_hi $members
 }
 
 # CHANNEL BLOCKAGES
-# Between the pixel fences the channel carries the pixel bus across the lane rows. Spine logic that the
-# placer spread into it crowded the bus where the channel opens into the spine, so the channel outside the
-# fences and the spine takes no logic in global placement. Repair and legalization may still use it.
-set spine_west -1e9
-set spine_east 1e9
-foreach lane $lanes {
-  set box [$lane getBBox]
-  if {[microns [$box xMin]] < $spine_center} {
-    set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
-  } else {
-    set spine_east [expr {min($spine_east, [microns [$box xMin]])}]
-  }
-}
+# Between the pixel fences the channel carries the pixel bus across the lane rows and into the spine. Spine
+# logic in the channel rows crowds the bus where it enters and leaves the spine's fence (three overflowing
+# gcell edges with the issue queue and a beat queue there, run core-route-6), so the channel rows from fence
+# to fence take no logic in global placement. Repair and legalization may still use them.
 set west_fence [lindex [[$block findRegion u_pix_west] getBoundaries] 0]
+set spine_fence [lindex [[$block findRegion u_pix_spine] getBoundaries] 0]
 set east_fence [lindex [[$block findRegion u_pix_east] getBoundaries] 0]
-foreach {llx urx} [list [microns [$west_fence xMax]] $spine_west $spine_east [microns [$east_fence xMin]]] {
+foreach {llx urx} [list [microns [$west_fence xMax]] [microns [$spine_fence xMin]] \
+  [microns [$spine_fence xMax]] [microns [$east_fence xMin]]] {
   set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $llx] [ord::microns_to_dbu $row_lo] \
     [ord::microns_to_dbu $urx] [ord::microns_to_dbu $row_hi]]
   $blockage setSoft
