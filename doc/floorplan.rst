@@ -225,9 +225,14 @@ the buffers that synthesis put at the pins) and puts the whole module (``u_spine
 in a fence on the spine side of that lane's pin band: 464 cells, 132 um2, in 4 x 73 um (55% density,
 at least 4 um deep).
 
-The pixel stages get fences in the channel rows: ``u_pix_west`` from the west mouth (22.7 um long),
-``u_pix_spine`` centred on the spine (21.8 um), ``u_pix_east`` to the east mouth (25.6 um). Each is sized
-for 35% density, because all 258 bits cross the channel at each fence's edge. The placement hook buffers
+The pixel stages get fences in the channel rows: ``u_pix_west`` from the west mouth (49.8 x 11.3 um, 20%
+full), ``u_pix_spine`` centred on the spine (13.3 x 22.7 um, 35% full) and ``u_pix_east`` to the east
+mouth (54.7 x 11.3 um, 20% full). All 258 bits cross the channel at each fence's edge; the mouth fences
+are emptier because the west one's input registers need hold buffers beside them and the east one's
+bits turn to their pins within the channel's height. The spine's fence takes as many rows again below
+the channel, where the sequencer store leaves room, because every bit crosses it past its own cells:
+one channel tall, it overflowed the global routes inside (run core-route-6). The channel rows from
+fence to fence, the spine's included, take no logic in global placement. The placement hook buffers
 the ports itself and puts the pixel port buffers into the mouth fences (the flow's own port buffering,
 which comes later, would leave them piled at the fence's inner edge).
 

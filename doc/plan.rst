@@ -256,7 +256,20 @@ pixel tile) are therefore clocked ahead of the mean.
 The flow finds the registers by query (every register that an interface input reaches through logic),
 moves the registers of one leaf net to a new leaf buffer on an earlier tap of their own branch, and
 tunes each group on its FF arrival, within the SS limit (``flow/scripts/core_port_clock.tcl``). The
-ring inputs (``clk_ring``, 10 ns) are left at their mean.
+ring inputs (``clk_ring``, 10 ns) are left at their mean. The step must not move the tree's other
+registers, since every port budget counts from their mean:
+
+- The new leaf buffer stands where the old one stood, and a group takes a tap only while the tap's
+  driver stands no more than 50 um (``CORE_INPUT_TAP_REACH``) further from it than the leaf's own
+  parent does. A wire's delay is the same at both corners, so a group wired from far up the tree
+  moves ahead at SS but not at FF, where its hold is decided.
+- The groups that need delay behind one tap share its first delay buffer, so that the tap's net gains
+  one pin however many groups hang on it.
+- Tree buffers that lose all their loads are taken off their nets, and removed at the end.
+
+Release 1.3's step lacked all three: it wired 13 pixel groups from two spine nets to the west mouth,
+which left them behind the mean at FF and made the 1,500 registers below those nets 50 to 60 ps
+late (run core-route-6).
 
 The tree builder balances each lane's clock pin by the latest clock path of the lane's slow view
 (293.0 ps), not by the lane's mean insertion (254.8 ps at SS, 151.3 ps at FF), so the lanes' registers
@@ -273,9 +286,10 @@ lowest for ``u_lane1``, whose facing spine registers sit on later leaves than th
 
 The top times the paths out of a lane from the lane's fast timing view, which reads them about 12 ps
 longer than the flat timing of both levels does. The hold ECO on the routed top therefore repairs the
-808 registers that lane outputs reach to 12 ps more hold margin than the rest
-(``flow/scripts/core_lane_hold.tcl``); without it three configuration returns missed hold by up to
-1.4 ps at FF across both levels while the top's own sign-off passed (run core-route-5). The lanes'
+paths from lane outputs into the 808 registers that they reach to 12 ps more hold margin than the rest,
+in a second repair after every path has the usual margin (``flow/scripts/core_lane_hold.tcl``); without
+it three configuration returns missed hold by up to 1.4 ps at FF across both levels while the top's own
+sign-off passed (run core-route-5). The lanes'
 port registers stand at most 44.2 ps from the mean of both levels at SS and 31.9 ps at FF (limit
 55.6 ps, run signoff-8).
 

@@ -275,3 +275,14 @@ overflow, or the placer's density overflow where no routing ran.
      - 3 (top, global route)
      - 0
      - top 4,597.8 (4,603.4), lane 7,875, ECO'd lane 8,070
+   * - :doc:`core-route-6`
+     - 28bdae2 to e5ee0a8
+     - top to GDS, 16 tries: the port clocking keeps the tree's arrivals (taps within reach, a shared
+       first delay buffer, emptied buffers removed), the lane-return margin on lane paths alone, and
+       the channel rows blocked to a taller spine fence
+     - +136.6 (sign-off)
+     - 0
+     - +2.3 (sign-off), flat +4.1
+     - 1 (top, global route)
+     - 0
+     - top 22,367 cells, 904 hold buffers (22,687, 1,228)
