@@ -50,7 +50,7 @@ readme-picture: core-picture lane-final
 # the release bars, which compare the figures with the committed record too and allow nothing
 # open. SIGNOFF_RUN_NAME names the run in the hand-off manifests.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_RUN_NAME ?= signoff-8
+SIGNOFF_RUN_NAME ?= signoff-9
 
 signoff:
 	$(MAKE) --no-print-directory lane-final
