@@ -6,13 +6,13 @@ RTL (plan, section RTL freeze). Inside it, four copies of the hardened lane ``ds
 um) sit as two mirrored pairs on either side of the spine. These notes are for the SoC team that places
 two cores. The ports and protocols are in :doc:`interface`, the floorplan and grid in :doc:`floorplan`.
 
-Every measured figure below names its run. Release 1.3 (run signoff-8, the clean-checkout ``make
-signoff`` of commit 24bb3d6) keeps release 1.1's lanes and late change byte for byte and lays out the
-top anew on the mended AXI4 manager, so the figures of the top, of its clock and of the flat timing
-are from signoff-8. The lane's own figures are from signoff-5 and signoff-6, which signoff-8 repeated.
+Every measured figure below names its run. Release 1.4 (run signoff-9, the clean-checkout ``make
+signoff`` of commit cee5efc) keeps release 1.1's lanes and late change byte for byte and release 1.3's
+RTL, and lays out the top anew, so the figures of the top, of its clock and of the flat timing are
+from signoff-9. The lane's own figures are from signoff-5 and signoff-6, which signoff-9 repeated.
 Where a figure comes from ``make handoff`` rather than from sign-off itself, it was measured with the
 hand-off's own scripts on the layouts, parasitics and views of that run, and the files handed off are
-those of signoff-8.
+those of signoff-9.
 Figures at the typical corner rest on the SRAMs' typical-only model and are marked as estimates.
 
 Outline and pins
@@ -76,14 +76,13 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The SoC's tree must balance the core's ``clk`` pin against the insertion inside the core. Over all
-35,666 flops of both levels the late rising arrival of ``clk`` runs from 406.7 to 508.0 ps at SS (mean
-461.1 ps) and from 235.5 to 298.3 ps at FF (mean 266.4 ps) (flat timing, signoff-8). The top's own
-port registers have a mean arrival of 426.2 ps at SS and 242.4 ps at FF (sign-off of the top,
-signoff-8). Use these figures rather
+35,666 flops of both levels the late rising arrival of ``clk`` runs from 374.6 to 461.0 ps at SS (mean
+419.2 ps) and from 216.1 to 266.0 ps at FF (mean 244.5 ps) (flat timing, signoff-9). The top's own
+port registers have a mean arrival of 388.4 ps at SS and 223.1 ps at FF (sign-off of the top,
+signoff-9). Use these figures rather
 than the clock-tree arcs of the core's Liberty views, which OpenSTA does not take from the registers
-alone. For ``clk`` at SS the rising arcs are 300.4 ps early and 80.3 ps late, so the early arc even
-exceeds the late one (hand-off view session on the layouts of signoff-5; the view of signoff-8 is built
-the same way).
+alone. For ``clk`` at SS the rising arcs are 313.0 ps early and 112.0 ps late, so the early arc even
+exceeds the late one (hand-off view session on the layouts of signoff-9).
 
 Top budgets
 -----------
@@ -111,9 +110,9 @@ AXI4 valids pass one AND gate with ``rst_n`` after their flops.
 
 The input registers of the AXI4, command and pixel ports are clocked ahead of the mean arrival as far
 as the paths from and into them allow (plan, Port register clocking), and every port register stands
-within 48.5 ps of the mean at SS and 37.8 ps at FF. With a minimum outside delay of 0 ps the pixel
-inputs keep +2.7 ps of hold at FF, the core's worst hold, and the worst setup at SS is +70.3 ps, from
-``axi_arready`` into a request queue's clock gate (sign-off of the top, signoff-8). The path from
+within 37.8 ps of the mean at SS and 20.4 ps at FF. With a minimum outside delay of 0 ps the pixel
+inputs keep +2.3 ps of hold at FF, the core's worst hold, and the worst setup at SS is +136.6 ps, from
+``axi_wready`` into a beat queue's clock gate (sign-off of the top, signoff-9). The path from
 ``rst_n`` to the three AXI4 valids is bounded by the reset's 1,111 ps less the port's outside delay.
 The outside delays above are unchanged from release 1.1.
 
@@ -236,8 +235,8 @@ share: input paths from the pin to the first register, output paths from the las
 
 The ``uop_*`` inputs count the 25 reserved micro-op bits, which carry a budget but reach no register.
 The tightest group is the fabric write data (``fab_wd_data``), which leaves 126.9 ps of its 500 ps at
-SS. Across both levels the port registers sit within 44.2 ps of the mean arrival at SS and 31.9 ps at
-FF, against 55.6 ps allowed (flat timing, signoff-8).
+SS. Across both levels the port registers sit within 26.1 ps of the mean arrival at SS and 20.0 ps at
+FF, against 55.6 ps allowed (flat timing, signoff-9).
 
 Clock insertion at the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +248,7 @@ port registers of that lane less the arrival at the lane's ``clk`` pin, both tak
 and late. Below it is the insertion that the lane has, from its timing views (the spread of its
 clock-tree arcs) and from its sign-off (the mean at its registers).
 
-.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-8, OpenROAD)
+.. list-table:: Insertion in ps (hand-off view sessions on the layouts of signoff-9, OpenROAD)
    :header-rows: 1
 
    * - Lane
@@ -258,25 +257,25 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - Left for the lane, TT (estimate)
      - Left for the lane, FF
    * - ``u_lane0``
-     - 143.0 to 160.5
-     - 247.1
-     - 180.7
-     - 142.6
+     - 103.5 to 116.3
+     - 246.9
+     - 178.9
+     - 139.9
    * - ``u_lane1``
-     - 143.4 to 161.2
-     - 269.4
-     - 195.0
-     - 153.2
+     - 104.6 to 117.6
+     - 242.9
+     - 176.7
+     - 138.5
    * - ``u_lane2``
-     - 147.9 to 165.9
-     - 235.7
-     - 171.2
-     - 134.4
+     - 103.6 to 116.4
+     - 251.7
+     - 182.2
+     - 142.6
    * - ``u_lane3``
-     - 143.0 to 160.6
-     - 253.4
-     - 181.6
-     - 140.8
+     - 104.6 to 117.6
+     - 245.7
+     - 178.1
+     - 139.3
    * - lane view, rising clock-tree arcs
      -
      - 227.1 to 293.0
@@ -288,18 +287,17 @@ clock-tree arcs) and from its sign-off (the mean at its registers).
      - 189.1
      - 151.3
 
-Each lane's clock pin is reached through two delay buffers that the top's flow adds after its tree
-(plan, Port register clocking). Against what the top leaves for it, the lane's own insertion is 7.7,
--14.6, 19.1 and 1.4 ps longer at SS for ``u_lane0`` to ``u_lane3``, and 8.7, -1.9, 16.9 and 10.5 ps
-longer at FF. The spine's 447 port registers of ``u_lane1`` sit on later leaves than those of the
-other lanes (mean 421.7 ps at SS against 392.6 to 405.2 ps), so that lane's registers are clocked
-before the spine's beside them, and the others' after. Where a lane is clocked late, that comes out
+Each lane's clock pin is reached through a delay buffer that the top's flow adds after its tree
+(plan, Port register clocking). Against what the top leaves for it, the lane's own insertion is 7.9,
+11.9, 3.1 and 9.1 ps longer at SS for ``u_lane0`` to ``u_lane3``, and 11.4, 12.8, 8.7 and 12.0 ps
+longer at FF, so every lane's registers are clocked after the spine's beside them; the spine's 447
+port registers of each lane have a mean arrival of 354.0 to 361.7 ps at SS. Where a lane is clocked late, that comes out
 of the setup slack of its outputs and the hold slack of its inputs and adds to the hold slack of its
 outputs; where it is clocked early, the other way round. The top's own timing reads the lanes'
 outputs from the lanes' fast views, about 12 ps longer than the flat timing does, so the top's layout
-repairs the registers that lane outputs reach to 12 ps more hold margin (plan, Port register
-clocking). The flat timing covers these paths across both levels: its worst hold at FF is +4.7 ps,
-inside the spine (signoff-8). Note that the top's own clock report from the layout flow counts the
+repairs the paths from lane outputs to 12 ps more hold margin (plan, Port register clocking). The flat
+timing covers these paths across both levels: its worst hold at FF is +4.1 ps, on a scan hop inside
+the spine (signoff-9). Note that the top's own clock report from the layout flow counts the
 lanes' clock pins as sinks of its tree, so its skew figures hold this insertion and not a skew
 between registers.
 
@@ -313,7 +311,7 @@ source point on every M9 strap under it. The drops below hold for that array.
 The static IR limit of 3% is shared between the levels, because their drops add. Both drops are taken
 at the power of the workload at TT with the SRAMs' typical-only model, so they are estimates.
 
-.. list-table:: Static IR drop (signoff-5)
+.. list-table:: Static IR drop (lane: signoff-5; top: signoff-9)
    :header-rows: 1
 
    * - Level
@@ -326,16 +324,15 @@ at the power of the workload at TT with the SRAMs' typical-only model, so they a
      - 0.271%
    * - Top
      - 2.5%
-     - 1.844% (12.91 mV, at the sequencer SRAM)
-     - 1.821%
+     - 1.829% (12.80 mV, at the sequencer SRAM)
+     - 1.814%
    * - Sum (``make checks-ir``)
      - 3%
-     - 2.152%
+     - 2.137%
      -
 
-The workload draws 36.2 mW in a lane (signoff-5) and 160.0 mW in the whole core, of it 7.7 mW in the
-top's own cells (sign-off power at TT, signoff-8, estimate; 161.4 mW in release 1.1). The top's drop
-in signoff-8 is 1.84% at VDD, as in the table.
+The workload draws 36.2 mW in a lane (signoff-5) and 159.7 mW in the whole core, of it 7.4 mW in the
+top's own cells (sign-off power at TT, signoff-9, estimate; 161.4 mW in release 1.1).
 
 Ring master
 -----------
@@ -523,13 +520,13 @@ SS, 189.4 ps at TT (estimate) and 151.5 ps at FF (lane sign-off, signoff-6), wit
 frozen lane's, and the insertion that the top leaves for the lanes (table in Clock insertion at the
 lanes) serves it as it stands. Its timing views' rising clock-tree arcs span 227.1 to 296.3 ps at SS,
 170.9 to 216.0 ps at TT (estimate) and 135.7 to 169.9 ps at FF (hand-off view sessions, signoff-6).
-Across both levels the port registers sit up to 44.0 ps from the mean arrival at SS and 31.7 ps at FF,
-against 55.6 ps allowed and 44.2 and 31.9 ps in the frozen design (flat timing on the ECO'd
-netlists, signoff-8). Over all 35,666 flops the late arrival of ``clk`` runs from 406.7 to 511.2 ps
-at SS (mean 461.4 ps) and from 235.5 to 298.3 ps at FF (mean 266.5 ps), within 0.3 ps of the frozen
+Across both levels the port registers sit up to 26.4 ps from the mean arrival at SS and 20.1 ps at FF,
+against 55.6 ps allowed and 26.1 and 20.0 ps in the frozen design (flat timing on the ECO'd
+netlists, signoff-9). Over all 35,666 flops the late arrival of ``clk`` runs from 374.6 to 464.3 ps
+at SS (mean 419.4 ps) and from 216.1 to 267.4 ps at FF (mean 244.7 ps), within 0.2 ps of the frozen
 design's means, so the SoC's tree needs no change for the late change.
 
-.. list-table:: Worst slack of the late change, ps (lane: sign-off, signoff-6; top and flat: signoff-8)
+.. list-table:: Worst slack of the late change, ps (lane: sign-off, signoff-6; top and flat: signoff-9)
    :header-rows: 1
 
    * - Mode, corner
@@ -538,20 +535,20 @@ design's means, so the SoC's tree needs no change for the late change.
      - flat setup / hold
    * - func, SS
      - +48.1 / +28.7
-     - +70.3 / +13.8
-     - +48.1 / +17.0
+     - +136.6 / +15.7
+     - +48.1 / +16.7
    * - func, FF
      - +257.1 / +10.8
-     - +315.4 / +2.7
-     - +307.5 / +4.7
+     - +345.2 / +2.3
+     - +339.0 / +4.1
    * - shift, SS
      - +4,627.4 / +28.7
-     - +4,334.1 / +13.8
-     - +4,334.1 / +17.0
+     - +4,470.6 / +15.7
+     - +4,276.3 / +16.7
    * - shift, FF
      - +4,757.1 / +10.8
-     - +4,632.9 / +2.7
-     - +4,632.9 / +4.7
+     - +4,679.2 / +2.3
+     - +4,584.1 / +4.1
 
 The lane's worst setup paths at SS run inside the lane, from a stream's ``read_word`` register
 through the late change's compare and the grant to the stream's fill count (``filled_words``), and
@@ -559,5 +556,5 @@ leave +48.1 ps; the read grant's paths to the SRAM pins keep +108.0 ps in the pr
 check (worst at the chip enable of pair 1's even SRAM), over the 100 ps that the plan keeps for the
 late change.
 The top's worst setup is that of the frozen design. The static IR drop of the ECO'd lane is 0.31% and
-that of the top on it 1.84% (VDD, at the sequencer SRAM), 2.15% together against 3%. The workload draws
-36.2 mW in a lane and 160.1 mW in the whole core (sign-off power at TT, signoff-8, estimate).
+that of the top on it 1.83% (VDD, at the sequencer SRAM), 2.14% together against 3%. The workload draws
+36.2 mW in a lane and 159.9 mW in the whole core (sign-off power at TT, signoff-9, estimate).

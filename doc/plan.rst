@@ -276,22 +276,21 @@ The tree builder balances each lane's clock pin by the latest clock path of the 
 can land well before the spine registers that face them. Across both levels that failed hold from the
 lanes into the spine at FF by up to 10.4 ps, on paths that the top, reading the lane's timing view,
 saw met (run core-route-4). The flow therefore puts delay buffers ahead of each lane's clock pin, so
-that the lane's mean insertion (midway between its views' earliest and latest clock paths) lands
-``CORE_LANE_LATE`` = 18 ps after the mean arrival of the 440 spine registers on that lane's data pins at
-FF, and about 25 to 33 ps after them at SS, by the tree stage's own timing. That costs hold from the
-spine into the lanes as much, which those paths can spare: they start with a clock-to-output of about
-40 ps. Measured on the extracted layout of run signoff-8, the offset at FF is -1.9 to +16.9 ps, the
-lowest for ``u_lane1``, whose facing spine registers sit on later leaves than the other lanes'
-(integration notes, section Clock insertion at the lanes).
+that the lane's mean insertion (midway between its views' earliest and latest clock paths) lands as
+near as the buffers allow to ``CORE_LANE_LATE`` = 18 ps after the mean arrival of the 440 spine
+registers on that lane's data pins at FF: 13.1 to 16.3 ps at FF and 14.1 to 19.6 ps at SS by the tree
+stage's own timing in release 1.4. That costs hold from the spine into the lanes as much, which those
+paths can spare: they start with a clock-to-output of about 40 ps. Measured on the extracted layout
+of run signoff-9, the offset at FF is +8.7 to +12.8 ps (integration notes, section Clock insertion at
+the lanes).
 
 The top times the paths out of a lane from the lane's fast timing view, which reads them about 12 ps
 longer than the flat timing of both levels does. The hold ECO on the routed top therefore repairs the
 paths from lane outputs into the 808 registers that they reach to 12 ps more hold margin than the rest,
 in a second repair after every path has the usual margin (``flow/scripts/core_lane_hold.tcl``); without
 it three configuration returns missed hold by up to 1.4 ps at FF across both levels while the top's own
-sign-off passed (run core-route-5). The lanes'
-port registers stand at most 44.2 ps from the mean of both levels at SS and 31.9 ps at FF (limit
-55.6 ps, run signoff-8).
+sign-off passed (run core-route-5). The lanes' port registers stand at most 26.1 ps from the mean of
+both levels at SS and 20.0 ps at FF (limit 55.6 ps, run signoff-9).
 
 The 682 delay cells of release 1.1 on the lane outputs came from hold repair on the global-route
 estimate, which reads the deep leaves of the top's tree 10 to 20 ps later than the extracted top. The
@@ -468,6 +467,15 @@ low), on a top laid out anew by release 1.2's flow with a larger hold margin on 
 lane outputs reach (run core-route-5), signed off at every level with the release bars from one
 ``make signoff`` on a clean checkout of that commit (run signoff-8). The top places 22,687 cells with
 1,228 hold buffers and keeps +70.3 ps of setup at SS and +2.7 ps of hold at FF.
+
+Release 1.4 is commit cee5efc: release 1.3's RTL, lanes and late change, on a top laid out anew at
+the causes of release 1.3's hold buffers and overflow (run core-route-6): the step that clocks the
+input registers ahead keeps the tree's other arrivals (section Port register clocking), the
+lane-return margin applies to the paths from lane outputs alone, and the channel rows from fence to
+fence take no logic, beside a taller pixel fence in the spine (floorplan notes). It was signed off at
+every level with the release bars from one ``make signoff`` on a clean checkout of that commit (run
+signoff-9). The top places 22,367 cells with 904 hold buffers, overflows the global routes by 1
+track, and keeps +136.6 ps of setup at SS and +2.3 ps of hold at FF.
 
 Open points
 -----------

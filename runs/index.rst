@@ -286,3 +286,14 @@ overflow, or the placer's density overflow where no routing ran.
      - 1 (top, global route)
      - 0
      - top 22,367 cells, 904 hold buffers (22,687, 1,228)
+   * - :doc:`signoff-9`
+     - cee5efc
+     - release 1.4: make signoff from a clean checkout with the release bars, every level, flat timing,
+       every check, hand-off; the top laid out anew (run core-route-6) under release 1.3's RTL and
+       release 1.1's lanes and late change
+     - +55.0 lane, +136.6 top, +55.0 flat; ECO'd +48.1, +136.6, +48.1
+     - 0
+     - +10.8 lane, +2.3 top, +4.1 flat; ECO'd +10.8, +2.3, +4.1
+     - 1 (top, global route)
+     - 0
+     - top 4,580.1 (4,597.8), lane 7,875, ECO'd lane 8,070
